@@ -1,0 +1,63 @@
+==========================
+Interface of trisoup_recon
+==========================
+
+Ports
+=====
+
+=====================  =====  ======  ===========  ==============================================
+Port                   Dir    Width   Clock        Function
+=====================  =====  ======  ===========  ==============================================
+clk                    in     1                    main clock, 1.41 GHz (100 MHz in shift)
+rst_n                  in     1       async        main reset, active low
+apb_pclk               in     1                    control clock, 100 MHz, asynchronous to clk
+apb_presetn            in     1       async        control reset, active low
+s_axis_tdata           in     256     clk          record, one block per beat
+s_axis_tvalid          in     1       clk          record valid
+s_axis_tready          out    1       clk          record ready
+m_axis_tdata           out    192     clk          four points of three 16-bit coordinates
+m_axis_tkeep           out    24      clk          valid bytes, six per point
+m_axis_tlast           out    1       clk          last beat of a block
+m_axis_tvalid          out    1       clk          point beat valid
+m_axis_tready          in     1       clk          point beat ready
+apb_psel               in     1       apb_pclk     APB select
+apb_penable            in     1       apb_pclk     APB enable
+apb_pwrite             in     1       apb_pclk     APB write
+apb_paddr              in     12      apb_pclk     APB byte address
+apb_pwdata             in     32      apb_pclk     APB write data
+apb_prdata             out    32      apb_pclk     APB read data
+apb_pready             out    1       apb_pclk     APB ready
+apb_pslverr            out    1       apb_pclk     APB error
+scan_en                in     1       clk          scan shift enable
+test_mode              in     1       static       test mode (scan)
+scan_in                in     16      clk          scan chain inputs
+scan_out               out    16      clk          scan chain outputs
+=====================  =====  ======  ===========  ==============================================
+
+The AXI4-Stream ports follow the AXI4-Stream protocol: a beat moves on a
+rising edge of ``clk`` where valid and ready are both high, and a master
+keeps valid and data stable until the beat moves.
+
+Registers
+=========
+
+The APB slave has no wait states. Read data and ``apb_pready`` come from
+registers, loaded at the end of the setup phase. Byte addresses not listed
+read as zero and answer with ``apb_pslverr`` set. A write to a read-only
+register is ignored and answers with ``apb_pslverr`` set.
+
+=======  ==========  ====  ==========  ===========================================================
+Offset   Name        Type  Reset       Fields
+=======  ==========  ====  ==========  ===========================================================
+0x000    ID          RO    0x54524331  identification
+0x004    LANES       RO    LANES       number of ray lanes
+0x008    CTRL        RW    0           bit 0 APPLY: write 1 to send the settings; reads 1 until sent
+0x00C    STATUS      RO    0           bit 0 SETTINGS_VALID, bit 1 IDLE, bit 2 RANGE_ERROR
+0x010    BLOCK_EDGE  RW    1           bits 1:0 edge code: 0 is 4, 1 is 8, 2 is 16 (3 is ignored)
+0x014    ORIGIN_X    RW    0           bits 15:0 frame origin x, in voxels
+0x018    ORIGIN_Y    RW    0           bits 15:0 frame origin y
+0x01C    ORIGIN_Z    RW    0           bits 15:0 frame origin z
+0x020    LAYER_SIZE  RW    0x4040      bits 6:0 layer width, bits 14:8 layer height, in blocks
+0x024    LATENCY     RO    0           bits 15:0 cycles from acceptance to last triangle written
+0x028    BLOCKS      RO    0           bits 15:0 records accepted, bits 31:16 blocks sent
+=======  ==========  ====  ==========  ===========================================================

@@ -1,0 +1,287 @@
+==========================================
+Trisoup reconstructor ``trisoup_recon``
+==========================================
+
+The trisoup reconstructor turns decoded trisoup blocks into voxels. For every
+occupied block it gathers the vertices on edges that earlier blocks decoded,
+adds the centroid vertex and its residual, orders the vertices by angle about
+the dominant axis, fans triangles from the centroid, casts axis-aligned rays
+through the block and writes each covered voxel once into a bitmap, which is
+then scanned out as points. A decoder chip carries four copies, one behind
+each geometry entropy decoder.
+
+The block is one flat level in ASAP7, timed at 1.41 GHz (0.709 ns) at the
+SS corner (0.63 V, 100 C). It holds 38 SRAM macros. The ray array has
+``LANES`` lanes. Its value is set from the first synthesis; see
+`Sizing`_.
+
+Data formats
+============
+
+Block coordinates
+-----------------
+
+A frame is decoded layer by layer in raster order, x fastest. A block has
+position ``(bx, by, bz)`` in block units and edge ``E`` voxels, where ``E`` is
+4, 8 or 16 (register ``BLOCK_EDGE``). Inside a block, positions are given in
+sub-units, so that the block edge is always 256 sub-units wide and a
+coordinate lies in 0 to 256 (9 bits). One voxel is ``S = 256 / E`` sub-units
+wide (64, 32 or 16), and the centre of voxel ``i`` along an axis lies at
+``S * i + S / 2``.
+
+Axes are numbered x = 0, y = 1, z = 2. For an axis ``a`` the two other axes
+are ``u = (a + 1) mod 3`` and ``v = (a + 2) mod 3``.
+
+Record
+------
+
+One record beat carries one block.
+
+============  ========  ==================================================
+Bits          Field     Meaning
+============  ========  ==================================================
+5:0           bx        block x, 0 to 63
+11:6          by        block y, 0 to 63
+21:12         bz        block z (layer), 0 to 1023
+23:22         reserved  ignored
+24+10s+:10    slot s    edge slot ``s`` = 0 to 11, see below
+151:144       residual  centroid residual, signed, in sub-units
+255:152       reserved  ignored
+============  ========  ==================================================
+
+An edge slot holds ``kind`` in its bits 1:0 and ``value`` in its bits 9:2.
+
+====  ==============================================================
+kind  Meaning
+====  ==============================================================
+0     no vertex on this edge
+1     new vertex, position ``value`` along the edge (0 to 255)
+2     vertex decoded by an earlier block, taken from the edge store
+3     reserved, treated as 0
+====  ==============================================================
+
+Slot ``s = 4a + 2dv + du`` is the edge along axis ``a`` whose lower corner is
+offset by ``du`` along ``u`` and ``dv`` along ``v`` from the block's lower
+corner. The vertex on it lies at sub-unit position ``value`` along ``a``,
+``256 * du`` along ``u`` and ``256 * dv`` along ``v``.
+
+=====  ====  =================  =====  ====  =================
+Slot   Axis  Corner offset      Slot   Axis  Corner offset
+=====  ====  =================  =====  ====  =================
+0      x     (0, 0, 0)          6      y     (1, 0, 0)
+1      x     (0, 1, 0)          7      y     (1, 0, 1)
+2      x     (0, 0, 1)          8      z     (0, 0, 0)
+3      x     (0, 1, 1)          9      z     (1, 0, 0)
+4      y     (0, 0, 0)          10     z     (0, 1, 0)
+5      y     (0, 0, 1)          11     z     (1, 1, 0)
+=====  ====  =================  =====  ====  =================
+
+The entropy decoder marks an edge with kind 2 only when an earlier block of
+the same frame wrote a vertex on it, in the current or the previous layer,
+so the edge store is never read at a location that was not written.
+
+Point beat
+----------
+
+A point is three 16-bit coordinates in voxels:
+``X = ORIGIN_X + bx * E + x``, likewise for Y and Z, each modulo 2^16, where
+``(x, y, z)`` is the voxel inside the block. Point ``p`` (0 to 3) of a beat
+stands in ``m_axis_tdata[48p +: 48]`` as ``{Z, Y, X}`` with X in the low 16
+bits, and ``m_axis_tkeep[6p +: 6]`` is all ones when the point is valid.
+Points fill a beat from ``p = 0`` upwards, so only the last beat of a block
+can be partly filled.
+
+Every accepted record produces exactly one block on the point port, ended by
+one beat with ``m_axis_tlast`` set. That beat carries the block's last point.
+A block with no covered voxel is a single beat with ``m_axis_tkeep`` all
+zero and ``m_axis_tlast`` set. Blocks leave in the order their records were
+accepted.
+
+Reconstruction
+==============
+
+Every step below is exact integer arithmetic. The reference model
+(``model/trisoup_model.py``) follows it bit for bit and is the definition
+where this text is too brief.
+
+Vertices
+--------
+
+The present vertices are those of kind 1 and 2, in slot order. Their number
+is ``n`` (0 to 12). For kind 2 the value is the last one written for that
+edge. Each vertex ``V`` has coordinates ``V[0..2]`` in sub-units.
+
+Centroid
+--------
+
+For each axis ``c``, with the sum ``T[c]`` of the vertices' coordinates and
+``R[n] = (65536 + n div 2) div n``::
+
+    C[c] = min(256, (T[c] * R[n] + 32768) >> 16)
+
+The dominant axis ``d`` is the axis with the smallest range
+``max V[c] - min V[c]`` over the present vertices; on a tie the lower axis
+number wins. The residual is added along it::
+
+    C[d] = min(256, max(0, C[d] + residual))
+
+With ``n = 0`` none of this is used.
+
+Pseudo-angle
+------------
+
+In the plane normal to the dominant axis, with ``u = (d + 1) mod 3`` and
+``v = (d + 2) mod 3``, each vertex has ``du = V[u] - C[u]`` and
+``dv = V[v] - C[v]`` (signed, -256 to 256) and ``s = |du| + |dv|``.
+
+==========================  ========  ========
+Case                        q         t
+==========================  ========  ========
+du > 0 and dv >= 0          0         dv
+du <= 0 and dv > 0          1         -du
+du < 0 and dv <= 0          2         -dv
+du >= 0 and dv < 0          3         du
+==========================  ========  ========
+
+The pseudo-angle is ``256 * q + (256 * t) div s``, 10 bits, which increases
+counter-clockwise. A vertex that coincides with the centroid in projection
+(``s = 0``) gets the angle 0.
+
+Sort
+----
+
+The present vertices are sorted by the key ``(angle, slot)`` in ascending
+order, so equal pseudo-angles keep slot order. The sorted vertices are
+``W[0] .. W[n-1]``.
+
+Triangles
+---------
+
+For ``n >= 3`` the block has ``n`` triangles ``(C, W[k], W[(k+1) mod n])``,
+``k = 0 .. n-1``, fanned from the centroid in sorted order. For ``n < 3`` it
+has none and produces no point, but it still passes through the pipeline as
+an empty block.
+
+Ray test
+--------
+
+Each triangle ``(P0, P1, P2)`` is tested against ``3 * E * E`` rays: for
+each axis ``a`` in order 0, 1, 2, the ray through the voxel column
+``(i, j)`` with centre ``qu = S * i + S / 2`` along ``u`` and
+``qv = S * j + S / 2`` along ``v``, in the order ``r = j * E + i``. With the
+projected coordinates of the vertices on ``(u, v)``::
+
+    edge(A, B) = (B.u - A.u) * (qv - A.v) - (B.v - A.v) * (qu - A.u)
+    w0 = edge(P1, P2)
+    w1 = edge(P2, P0)
+    w2 = edge(P0, P1)
+    D  = w0 + w1 + w2
+
+``D`` is twice the signed area of the projected triangle and does not depend
+on the ray. The ray hits the triangle when ``D != 0`` and all three ``w`` are
+``>= 0`` (``D > 0``) or all ``<= 0`` (``D < 0``). A ray exactly on an edge
+hits both triangles that share it; the bitmap merges the two hits.
+
+For a hit, with ``Wk = |wk|`` and ``|D| = W0 + W1 + W2``, the voxel index
+along ``a`` is::
+
+    N = W0 * P0.a + W1 * P1.a + W2 * P2.a
+    k = min(E - 1, N div (|D| * S))
+
+The hit voxel has coordinate ``k`` along ``a``, ``i`` along ``u`` and ``j``
+along ``v``. Every covered voxel is emitted once, however many rays and
+triangles hit it.
+
+Bitmap and scan order
+---------------------
+
+A voxel ``(x, y, z)`` of a block belongs to bank
+``b = 4 * x[0] + 2 * y[0] + z[0]``. With ``H = E / 2`` and
+``(x', y', z') = (x >> 1, y >> 1, z >> 1)`` its index in the bank is
+``L = x' + H * y' + H * H * z'``, stored in word ``L >> 5`` of the block's
+half and bit ``L & 31``. A half has ``max(1, H^3 / 32)`` words (1, 2 or 16).
+
+The point scan takes the words of a half in order. For each word it takes
+the banks 0 to 7, and in each bank the set bits from bit 0 upwards. That is
+the order of the points on the point port.
+
+Clocks, resets and settings
+===========================
+
+``clk`` times everything but the APB slave and its registers, which run on
+``apb_pclk``. The two clocks are asynchronous.
+
+Resets
+------
+
+Each reset is taken into its own domain by a two-stage synchronizer, for
+assertion as well as release. The logic behind it uses synchronous resets.
+A port therefore closes on the same clock edge at which the logic behind it
+enters reset, and never changes asynchronously to the clock it is timed by.
+While the internal reset is asserted, ``s_axis_tready``, ``m_axis_tvalid``
+and ``apb_pready`` are low, and every clock gate is open so that gated
+registers also see the reset.
+
+=============  ==============  =====================================================
+Reset          Minimum length  Effect of this reset alone
+=============  ==============  =====================================================
+rst_n          4 clk cycles    every clk register is reset, blocks in flight are
+                               lost, the settings copy becomes invalid
+apb_presetn    4 apb_pclk      the APB registers return to their reset values;
+                               the clk side keeps its settings copy and runs on
+=============  ==============  =====================================================
+
+The minimum length covers the two synchronizer stages and one reset edge.
+The handshakes between the clocks need no longer reset, because each side
+waits for the other side's signal to return to idle before it starts a new
+transfer (see `Crossings`_).
+
+After ``rst_n`` is released, the bitmap clears all 32 words of its eight
+banks (32 cycles) and the clk side asks the APB side for the settings.
+``s_axis_tready`` stays low until both are done. An APB reset alone sends
+nothing.
+
+Settings
+--------
+
+The block edge, frame origin and layer size are written over APB and sent
+to a copy in the clk domain. A send starts when ``CTRL.APPLY`` is written
+with 1, or when the clk side asks for a reload after ``rst_n``. The clk side
+takes a send only with its pipeline empty: from the moment it sees the
+request, ``s_axis_tready`` is low until the blocks in flight have left the
+point port and the new settings are taken. Settings written over APB have no
+effect until the next send.
+
+A record whose ``bx`` is not below the layer width, or whose ``by`` is not
+below the layer height, sets ``STATUS.RANGE_ERROR`` until the next ``rst_n``.
+It is processed like any other record.
+
+Crossings
+---------
+
+=====================  ==========  ==============================================
+Signal                 Direction   Scheme
+=====================  ==========  ==============================================
+send request           apb to clk  level, two-stage synchronizer
+send acknowledge       clk to apb  level, two-stage synchronizer
+settings hold          apb to clk  held stable while the request is high
+reload request         clk to apb  level, two-stage synchronizer
+status request         apb to clk  level, two-stage synchronizer
+status acknowledge     clk to apb  level, two-stage synchronizer
+status hold            clk to apb  held stable while the acknowledge is high
+=====================  ==========  ==============================================
+
+Both handshakes use four phases. The requester raises its request only when
+it sees the acknowledge low, and the acknowledging side raises the
+acknowledge only when it sees the request high. A reset of either side
+therefore leaves the handshake waiting for the other side to return to idle,
+never taking a stale acknowledge. The status handshake runs continuously, so
+a status register read over APB is at most one round trip old (about 60 ns).
+
+Modes
+-----
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and ``clk`` runs at
+100 MHz. A clock mux clocks the APB domain from ``clk``, so the 16 chains
+shift on one clock. ``test_mode`` holds both internal resets inactive. Clock
+gates take ``scan_en`` on their test enable.
