@@ -1,0 +1,56 @@
+# trisoup_recon layout settings
+
+export DESIGN_NAME = trisoup_recon
+export DESIGN_NICKNAME = trisoup_recon
+export PLATFORM = asap7
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Inputs
+export SDC_FILE = $(PROJECT_DIR)/constraints/trisoup_recon_func.sdc
+export SCAN_EN_FREE = 1
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export DIE_AREA = 0 0 290 145
+export CORE_AREA = 1.08 1.08 288.92 143.91
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export FLOOR_PIN_CHANNEL = 4.32
+export FLOOR_TAP_GAP = 18.36
+export FLOOR_STACK_GAP = 1.08
+export FLOOR_MAX_UTILIZATION = 0.62
+export FLOOR_MAX_SLVT_SHARE = 0.35
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_END_EXCLUDE = *stage_first*
+export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
