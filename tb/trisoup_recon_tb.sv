@@ -1,0 +1,1245 @@
+// Trisoup reconstructor testbench
+`timescale 1ns/1ps
+
+module trisoup_recon_tb;
+
+  // Size the case store
+  localparam int CASE_SLOTS = 2;
+  localparam int MAX_RECORDS = 1024;
+  localparam int MAX_BEATS = 16384;
+
+  // Name the registers
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_LANES = 12'h004;
+  localparam logic [11:0] ADDR_CTRL = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_BLOCK_EDGE = 12'h010;
+  localparam logic [11:0] ADDR_ORIGIN_X = 12'h014;
+  localparam logic [11:0] ADDR_ORIGIN_Y = 12'h018;
+  localparam logic [11:0] ADDR_ORIGIN_Z = 12'h01C;
+  localparam logic [11:0] ADDR_LAYER_SIZE = 12'h020;
+  localparam logic [11:0] ADDR_LATENCY = 12'h024;
+  localparam logic [11:0] ADDR_BLOCKS = 12'h028;
+  localparam logic [31:0] ID_VALUE = 32'h5452_4331;
+
+  // Bound errors and stalls
+  localparam int MAX_ERRORS = 60;
+  localparam int MAX_BEAT_ERRORS = 12;
+  localparam int STALL_LIMIT = 60000;
+  localparam int CLEAR_CYCLES = 32;
+
+  typedef struct {
+    int edge_code;
+    logic [15:0] origin_x;
+    logic [15:0] origin_y;
+    logic [15:0] origin_z;
+    int width;
+    int height;
+  } settings_t;
+
+  typedef struct {
+    int slot;
+    int index;
+  } record_ref_t;
+
+  // An expected block takes the old settings (kind 0), either (kind 1) or the new ones (kind 2).
+  typedef struct {
+    int slot;
+    int index;
+    int kind;
+    settings_t old_settings;
+    settings_t new_settings;
+    longint accepted;
+  } block_t;
+
+  // Connect the design
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic apb_presetn = 1'b0;
+  logic [255:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  wire [191:0] m_axis_tdata;
+  wire [23:0] m_axis_tkeep;
+  wire m_axis_tlast;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  trisoup_recon dut (.*);
+
+  // Hold run options
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  real period_ns = 0.709;
+  real quarter_ns = 0.17725;
+  int seed = 1;
+  int errors = 0;
+  int beat_errors = 0;
+
+  // Drive clk from period_ns
+  initial begin
+    real clock_ns;
+    real high_ns;
+    real low_ns;
+    clock_ns = 0.709;
+    void'($value$plusargs("period_ns=%f", clock_ns));
+    high_ns = $rtoi(clock_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = clock_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // Start apb_pclk at a phase unrelated to clk
+  initial begin
+    #3.217;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // Stop a hung run
+  initial begin
+    real limit_us;
+    limit_us = 600.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR watchdog: run still busy after %0.1f us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Print only the first errors and run on, so that the figures still come out.
+  function automatic void fail(string message);
+    errors++;
+    if (errors - beat_errors <= MAX_ERRORS)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors - beat_errors == MAX_ERRORS)
+      $display("further errors are counted but not printed");
+  endfunction
+
+  // Draw the same numbers in every simulator
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  // Load cases
+  logic [255:0] record_file [MAX_RECORDS];
+  logic [219:0] beat_file [MAX_BEATS];
+  logic [31:0] cfg_file [16];
+
+  logic [255:0] case_records [CASE_SLOTS][MAX_RECORDS];
+  logic [216:0] case_beats [CASE_SLOTS][MAX_BEATS];
+  int case_block_first [CASE_SLOTS][MAX_RECORDS + 1];
+  int case_vertices [CASE_SLOTS][MAX_RECORDS];
+  string case_name [CASE_SLOTS];
+  settings_t case_settings [CASE_SLOTS];
+  int case_record_count [CASE_SLOTS];
+  int case_beat_count [CASE_SLOTS];
+  int case_triangles [CASE_SLOTS];
+
+  task automatic load_case(int slot, string name);
+    string base;
+    int blocks;
+    base = {case_dir, "/", name};
+    foreach (cfg_file[i])
+      cfg_file[i] = '1;
+    $readmemh({base, ".cfg.hex"}, cfg_file);
+    if (cfg_file[9] === '1 || $isunknown(cfg_file[9])) begin
+      fail($sformatf("case %s: %s.cfg.hex is missing or short", name, base));
+      return;
+    end
+    if (cfg_file[6] > MAX_RECORDS || cfg_file[7] > MAX_BEATS) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      return;
+    end
+
+    $readmemh({base, ".rec.hex"}, record_file);
+    $readmemh({base, ".pts.hex"}, beat_file);
+    case_name[slot] = name;
+    case_settings[slot].edge_code = int'(cfg_file[0]);
+    case_settings[slot].origin_x = cfg_file[1][15:0];
+    case_settings[slot].origin_y = cfg_file[2][15:0];
+    case_settings[slot].origin_z = cfg_file[3][15:0];
+    case_settings[slot].width = int'(cfg_file[4]);
+    case_settings[slot].height = int'(cfg_file[5]);
+    case_record_count[slot] = int'(cfg_file[6]);
+    case_beat_count[slot] = int'(cfg_file[7]);
+    case_triangles[slot] = int'(cfg_file[8]);
+
+    // Copy records and count vertices
+    for (int r = 0; r < case_record_count[slot]; r++) begin
+      int present;
+      case_records[slot][r] = record_file[r];
+      present = 0;
+      for (int s = 0; s < 12; s++) begin
+        logic [1:0] kind;
+        kind = record_file[r][24 + 10 * s +: 2];
+        if (kind == 2'd1 || kind == 2'd2)
+          present++;
+      end
+      case_vertices[slot][r] = present;
+    end
+
+    // Split beats into blocks
+    blocks = 0;
+    case_block_first[slot][0] = 0;
+    for (int b = 0; b < case_beat_count[slot]; b++) begin
+      case_beats[slot][b] = beat_file[b][216:0];
+      if (beat_file[b][216] === 1'b1 && blocks < MAX_RECORDS) begin
+        blocks++;
+        case_block_first[slot][blocks] = b + 1;
+      end
+    end
+    if (blocks != case_record_count[slot] || $isunknown(record_file[case_record_count[slot] - 1]))
+      fail($sformatf("case %s: %0d blocks in the beats for %0d records", name, blocks, case_record_count[slot]));
+    $display("loaded %s: edge code %0d, %0d records, %0d beats, %0d triangles", name,
+             case_settings[slot].edge_code, case_record_count[slot], case_beat_count[slot], case_triangles[slot]);
+  endtask
+
+  // Share stream state
+  record_ref_t send_queue [$];
+  block_t expected_queue [$];
+  longint accept_log [$];
+  longint tlast_log [$];
+  longint cycle = 0;
+  int reset_edges = 0;
+  int release_edges = 1000000;
+  bit reset_acted = 1'b0;
+  bit input_fired = 1'b0;
+  bit hold_closed = 1'b0;
+  int offer_mode = 0;
+  int ready_mode = 0;
+  settings_t current_settings;
+  settings_t next_settings;
+  int settings_kind = 0;
+  bit switch_pending = 1'b0;
+  bit switched = 1'b0;
+  int block_choice = 0;
+  int beat_offset = 0;
+  longint last_tlast_cycle = 0;
+  longint last_progress_cycle = 0;
+  int accepted_since_reset = 0;
+  int sent_since_reset = 0;
+  int beats_received = 0;
+  int blocks_received = 0;
+  bit range_error_expected = 1'b0;
+  bit stall_pending = 1'b0;
+  logic [191:0] stall_data;
+  logic [23:0] stall_keep;
+  logic stall_last;
+  bit orphan_reported = 1'b0;
+
+  function automatic logic [191:0] kept_bytes(logic [191:0] data, logic [23:0] keep);
+    logic [191:0] result;
+    for (int i = 0; i < 24; i++)
+      result[8 * i +: 8] = keep[i] ? data[8 * i +: 8] : 8'h00;
+    return result;
+  endfunction
+
+  // Compare a beat at another origin
+  function automatic bit beat_matches(logic [216:0] expected, settings_t model_settings, settings_t used);
+    logic [15:0] shift [3];
+    if (m_axis_tkeep !== expected[215:192] || m_axis_tlast !== expected[216])
+      return 1'b0;
+    shift[0] = used.origin_x - model_settings.origin_x;
+    shift[1] = used.origin_y - model_settings.origin_y;
+    shift[2] = used.origin_z - model_settings.origin_z;
+    for (int p = 0; p < 4; p++) begin
+      if (expected[192 + 6 * p +: 6] == 6'h3f) begin
+        for (int c = 0; c < 3; c++) begin
+          logic [15:0] coordinate;
+          coordinate = expected[48 * p + 16 * c +: 16] + shift[c];
+          if (m_axis_tdata[48 * p + 16 * c +: 16] !== coordinate)
+            return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string beat_text(logic last, logic [23:0] keep, logic [191:0] data);
+    return $sformatf("last %b keep %06h data %048h", last, keep, data);
+  endfunction
+
+  function automatic void show_expected(logic [216:0] expected, settings_t model_settings, settings_t used);
+    logic [191:0] data;
+    data = expected[191:0];
+    for (int p = 0; p < 4; p++) begin
+      if (expected[192 + 6 * p +: 6] == 6'h3f) begin
+        data[48 * p +: 16] = data[48 * p +: 16] + used.origin_x - model_settings.origin_x;
+        data[48 * p + 16 +: 16] = data[48 * p + 16 +: 16] + used.origin_y - model_settings.origin_y;
+        data[48 * p + 32 +: 16] = data[48 * p + 32 +: 16] + used.origin_z - model_settings.origin_z;
+      end
+    end
+    $display("  expected %s", beat_text(expected[216], expected[215:192], data));
+  endfunction
+
+  // Check the first block that uses settings taken after a send
+  function automatic void check_switch(block_t entry);
+    switched = 1'b1;
+    if (!switch_pending)
+      return;
+    switch_pending = 1'b0;
+    if (entry.accepted <= last_tlast_cycle)
+      fail($sformatf("record %0d of %s took the new settings at cycle %0d before the blocks ahead had left (cycle %0d)",
+                     entry.index, case_name[entry.slot], entry.accepted, last_tlast_cycle));
+  endfunction
+
+  function automatic void accept_record();
+    block_t entry;
+    settings_t used;
+    logic [5:0] bx;
+    logic [5:0] by;
+    if (send_queue.size() == 0) begin
+      fail("record accepted while the bench offered none");
+      return;
+    end
+    entry.slot = send_queue[0].slot;
+    entry.index = send_queue[0].index;
+    entry.kind = settings_kind;
+    entry.old_settings = current_settings;
+    entry.new_settings = next_settings;
+    entry.accepted = cycle;
+    used = settings_kind == 2 ? next_settings : current_settings;
+    if (used.edge_code != case_settings[entry.slot].edge_code)
+      fail($sformatf("bench: case %s offered under edge code %0d", case_name[entry.slot], used.edge_code));
+    bx = case_records[entry.slot][entry.index][5:0];
+    by = case_records[entry.slot][entry.index][11:6];
+    if (int'(bx) >= used.width || int'(by) >= used.height)
+      range_error_expected = 1'b1;
+    expected_queue.push_back(entry);
+    accept_log.push_back(cycle);
+    accepted_since_reset++;
+    last_progress_cycle = cycle;
+  endfunction
+
+  function automatic void check_beat();
+    block_t entry;
+    int first;
+    int length;
+    logic [216:0] expected;
+    bit match_old;
+    bit match_new;
+    entry = expected_queue[0];
+    first = case_block_first[entry.slot][entry.index];
+    length = case_block_first[entry.slot][entry.index + 1] - first;
+    beats_received++;
+    last_progress_cycle = cycle;
+    if (beat_offset >= length) begin
+      if (beat_offset == length)
+        fail($sformatf("block %0d of %s: beat %0d follows its last beat", entry.index, case_name[entry.slot], beat_offset));
+    end else begin
+      expected = case_beats[entry.slot][first + beat_offset];
+      match_old = entry.kind != 2 && !(entry.kind == 1 && (switched || block_choice == 2)) &&
+                  beat_matches(expected, case_settings[entry.slot], entry.old_settings);
+      match_new = entry.kind != 0 && block_choice != 1 &&
+                  beat_matches(expected, case_settings[entry.slot], entry.new_settings);
+      if (!match_old && !match_new) begin
+        errors++;
+        beat_errors++;
+        if (beat_errors <= MAX_BEAT_ERRORS) begin
+          $display("ERROR at %0.3f ns: block %0d of %s, beat %0d differs", $realtime, entry.index,
+                   case_name[entry.slot], beat_offset);
+          $display("  got      %s", beat_text(m_axis_tlast, m_axis_tkeep, m_axis_tdata));
+          show_expected(expected, case_settings[entry.slot], entry.kind == 2 ? entry.new_settings : entry.old_settings);
+        end
+      end else if (entry.kind == 1 && match_old != match_new) begin
+        block_choice = match_new ? 2 : 1;
+        if (match_new)
+          check_switch(entry);
+      end else if (entry.kind == 2) begin
+        check_switch(entry);
+      end
+    end
+    beat_offset++;
+    if (m_axis_tlast === 1'b1) begin
+      void'(expected_queue.pop_front());
+      beat_offset = 0;
+      block_choice = 0;
+      blocks_received++;
+      sent_since_reset++;
+      last_tlast_cycle = cycle;
+      tlast_log.push_back(cycle);
+    end
+  endfunction
+
+  // Watch both streams
+  always @(posedge clk) begin
+    cycle++;
+
+    // Track the main reset
+    if (rst_n !== 1'b1) begin
+      reset_edges++;
+      release_edges = 0;
+    end else begin
+      reset_edges = 0;
+      if (release_edges < 1000000)
+        release_edges++;
+    end
+    if (reset_edges == 1) begin
+      send_queue.delete();
+      expected_queue.delete();
+      beat_offset = 0;
+      block_choice = 0;
+      accepted_since_reset = 0;
+      sent_since_reset = 0;
+      range_error_expected = 1'b0;
+      stall_pending = 1'b0;
+      input_fired = 1'b0;
+    end
+    if (reset_edges >= 4) begin
+      reset_acted = 1'b1;
+      if (m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid is %b in reset", m_axis_tvalid));
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is %b in reset", s_axis_tready));
+    end
+
+    if (rst_n === 1'b1 && reset_acted) begin
+      // Check the record port
+      if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
+        fail("s_axis_tready is unknown");
+      if (s_axis_tready === 1'b1 && release_edges <= CLEAR_CYCLES)
+        fail($sformatf("s_axis_tready rose %0d cycles after rst_n, before the bitmap could be cleared", release_edges));
+      if (s_axis_tready === 1'b1 && hold_closed)
+        fail("s_axis_tready rose before the settings could be reloaded");
+      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        accept_record();
+        input_fired = 1'b1;
+      end
+
+      // Check the point port protocol
+      if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
+        fail("m_axis_tvalid is unknown");
+      if (stall_pending) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail("m_axis_tvalid fell while m_axis_tready was low");
+        else if (m_axis_tkeep !== stall_keep || m_axis_tlast !== stall_last ||
+                 kept_bytes(m_axis_tdata, m_axis_tkeep) !== kept_bytes(stall_data, stall_keep))
+          fail("point beat changed while m_axis_tready was low");
+      end
+      if (m_axis_tvalid === 1'b1) begin
+        if ($isunknown(m_axis_tkeep) || $isunknown(m_axis_tlast) ||
+            $isunknown(kept_bytes(m_axis_tdata, m_axis_tkeep)))
+          fail("point beat holds unknown bits");
+        if (expected_queue.size() == 0) begin
+          if (!orphan_reported)
+            fail("m_axis_tvalid is high with no block outstanding");
+          orphan_reported = 1'b1;
+        end else if (m_axis_tready) begin
+          check_beat();
+        end
+      end
+      stall_pending = m_axis_tvalid === 1'b1 && !m_axis_tready;
+      stall_data = m_axis_tdata;
+      stall_keep = m_axis_tkeep;
+      stall_last = m_axis_tlast;
+
+      // Catch a stalled stream
+      if (send_queue.size() == 0 && expected_queue.size() == 0)
+        last_progress_cycle = cycle;
+      if (cycle - last_progress_cycle > longint'(STALL_LIMIT)) begin
+        fail($sformatf("no progress for %0d cycles: %0d records to offer, %0d blocks outstanding",
+                       STALL_LIMIT, send_queue.size(), expected_queue.size()));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end else begin
+      last_progress_cycle = cycle;
+    end
+  end
+
+  // Drive both streams
+  int burst_left = 0;
+  int gap_left = 0;
+  int ready_pattern = 0;
+  int pattern_left = 0;
+
+  function automatic bit offer_now();
+    if (offer_mode == 0)
+      return 1'b1;
+    if (burst_left > 0) begin
+      burst_left--;
+      return 1'b1;
+    end
+    if (gap_left > 0) begin
+      gap_left--;
+      return 1'b0;
+    end
+    burst_left = random_range(1, 40);
+    gap_left = random32() % 4 == 0 ? 0 : random_range(1, 80);
+    return 1'b1;
+  endfunction
+
+  function automatic logic ready_now();
+    if (ready_mode == 0)
+      return 1'b1;
+    if (pattern_left == 0) begin
+      ready_pattern = random_range(0, 4);
+      pattern_left = ready_pattern == 3 ? random_range(100, 400) : random_range(50, 300);
+    end
+    pattern_left--;
+    case (ready_pattern)
+      0: return 1'b1;
+      1: return random32() % 2 == 0;
+      2: return random32() % 10 == 0;
+      3: return 1'b0;
+      default: return pattern_left % 2 == 0;
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    // Move on after a transfer
+    if (input_fired) begin
+      if (send_queue.size() != 0)
+        void'(send_queue.pop_front());
+      input_fired = 1'b0;
+      s_axis_tvalid = 1'b0;
+    end
+
+    // Offer the next record
+    if (rst_n !== 1'b1) begin
+      s_axis_tvalid = 1'b0;
+    end else if (!s_axis_tvalid) begin
+      if (send_queue.size() != 0 && offer_now()) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = case_records[send_queue[0].slot][send_queue[0].index];
+      end else begin
+        s_axis_tdata = {8{random32()}};
+      end
+    end
+
+    m_axis_tready = ready_now();
+  end
+
+  // Watch the control reset
+  int apb_reset_edges = 0;
+
+  always @(posedge apb_pclk) begin
+    if (apb_presetn !== 1'b1)
+      apb_reset_edges++;
+    else
+      apb_reset_edges = 0;
+    if (apb_reset_edges >= 4 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is %b in reset", apb_pready));
+  end
+
+  // Run one APB access
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    int waits;
+    @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : random32();
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_pready !== 1'b0)
+        fail("apb_pready is unknown");
+      waits++;
+      if (waits > 16) begin
+        fail($sformatf("APB access to %03h got no apb_pready", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (apb_pready === 1'b1 && $isunknown(apb_pslverr))
+      fail($sformatf("apb_pslverr is unknown at %03h", address));
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit error_expected = 1'b0);
+    logic [31:0] ignored;
+    logic error;
+    apb_access(1'b1, address, data, ignored, error);
+    if (error !== error_expected)
+      fail($sformatf("write %08h to %03h: pslverr %b, expected %b", data, address, error, error_expected));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit error_expected = 1'b0);
+    logic error;
+    apb_access(1'b0, address, '0, data, error);
+    if (error !== error_expected)
+      fail($sformatf("read of %03h: pslverr %b, expected %b", address, error, error_expected));
+    if ($isunknown(data))
+      fail($sformatf("read of %03h returned %08h", address, data));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask = '1,
+                            bit error_expected = 1'b0);
+    logic [31:0] data;
+    apb_read(address, data, error_expected);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h)", address, data, value, mask));
+  endtask
+
+  // Build settings
+  function automatic settings_t reset_settings();
+    settings_t result;
+    result.edge_code = 1;
+    result.origin_x = 16'h0000;
+    result.origin_y = 16'h0000;
+    result.origin_z = 16'h0000;
+    result.width = 64;
+    result.height = 64;
+    return result;
+  endfunction
+
+  function automatic settings_t shifted(settings_t base, logic [15:0] dx, logic [15:0] dy, logic [15:0] dz);
+    settings_t result;
+    result = base;
+    result.origin_x = base.origin_x + dx;
+    result.origin_y = base.origin_y + dy;
+    result.origin_z = base.origin_z + dz;
+    return result;
+  endfunction
+
+  task automatic write_settings(settings_t values);
+    apb_write(ADDR_BLOCK_EDGE, values.edge_code);
+    apb_write(ADDR_ORIGIN_X, {16'h0000, values.origin_x});
+    apb_write(ADDR_ORIGIN_Y, {16'h0000, values.origin_y});
+    apb_write(ADDR_ORIGIN_Z, {16'h0000, values.origin_z});
+    apb_write(ADDR_LAYER_SIZE, {17'h0, 7'(values.height), 1'b0, 7'(values.width)});
+  endtask
+
+  task automatic expect_settings_registers(settings_t values);
+    apb_expect(ADDR_BLOCK_EDGE, values.edge_code);
+    apb_expect(ADDR_ORIGIN_X, {16'h0000, values.origin_x});
+    apb_expect(ADDR_ORIGIN_Y, {16'h0000, values.origin_y});
+    apb_expect(ADDR_ORIGIN_Z, {16'h0000, values.origin_z});
+    apb_expect(ADDR_LAYER_SIZE, {17'h0, 7'(values.height), 1'b0, 7'(values.width)});
+  endtask
+
+  // Wait until CTRL.APPLY clears and the settings are valid
+  task automatic wait_settings(string what);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_CTRL, data);
+      polls++;
+    end while (data[0] === 1'b1 && polls < 4000);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: CTRL.APPLY still reads 1", what));
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < 100);
+    if (data[0] !== 1'b1)
+      fail($sformatf("%s: STATUS.SETTINGS_VALID stays 0", what));
+  endtask
+
+  // Let the status round trip pass the reset before polling it
+  task automatic wait_reload(string what);
+    #100.0;
+    wait_settings(what);
+  endtask
+
+  task automatic apply_settings(settings_t values);
+    write_settings(values);
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_settings("apply");
+    current_settings = values;
+    next_settings = values;
+    settings_kind = 0;
+  endtask
+
+  // Queue and drain records
+  task automatic send_records(int slot, int first, int count);
+    record_ref_t entry;
+    for (int r = first; r < first + count; r++) begin
+      entry.slot = slot;
+      entry.index = r;
+      send_queue.push_back(entry);
+    end
+  endtask
+
+  task automatic wait_drained(string what);
+    while (send_queue.size() != 0 || expected_queue.size() != 0)
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    $display("%s: %0d blocks, %0d beats received so far", what, blocks_received, beats_received);
+  endtask
+
+  task automatic run_records(int slot, int first, int count);
+    send_records(slot, first, count);
+    wait_drained($sformatf("%s records %0d to %0d", case_name[slot], first, first + count - 1));
+  endtask
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Compare STATUS and BLOCKS with the bench's counts once the status has caught up
+  task automatic check_counters(string what);
+    logic [31:0] data;
+    #150.0;
+    apb_read(ADDR_STATUS, data);
+    if (data[2:0] !== {range_error_expected, 2'b11})
+      fail($sformatf("%s: STATUS reads %08h, expected valid, idle and RANGE_ERROR %b", what, data, range_error_expected));
+    apb_read(ADDR_BLOCKS, data);
+    if (data !== {16'(sent_since_reset), 16'(accepted_since_reset)})
+      fail($sformatf("%s: BLOCKS reads %08h, expected %04h%04h", what, data,
+                     16'(sent_since_reset), 16'(accepted_since_reset)));
+  endtask
+
+  // Pulse the resets
+  task automatic pulse_rst_n(int cycles);
+    @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(int cycles);
+    @(posedge apb_pclk);
+    #2.5;
+    apb_presetn = 1'b0;
+    repeat (cycles) @(posedge apb_pclk);
+    #2.5;
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic initial_reset(int clk_cycles, int pclk_cycles);
+    fork
+      begin
+        repeat (clk_cycles) @(posedge clk);
+        #(quarter_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (pclk_cycles) @(posedge apb_pclk);
+        #2.5;
+        apb_presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // Program a case's settings, moved by an origin offset, and run it
+  task automatic run_case(string name, logic [15:0] dx = 0, logic [15:0] dy = 0, logic [15:0] dz = 0);
+    load_case(0, name);
+    $display("case %s", name);
+    apply_settings(shifted(case_settings[0], dx, dy, dz));
+    run_records(0, 0, case_record_count[0]);
+    check_counters(name);
+  endtask
+
+  int lanes = 0;
+
+  // Allow two control cycles and the synchronizer for a send request to reach the clk side.
+  real request_margin_ns = 25.0;
+
+  task automatic read_lanes();
+    logic [31:0] data;
+    apb_read(ADDR_LANES, data);
+    lanes = int'(data);
+    if (lanes < 1 || lanes > 1152)
+      fail($sformatf("LANES reads %0d", lanes));
+    if (lanes < 1)
+      lanes = 1;
+  endtask
+
+  // Measure the sustained workload
+  task automatic test_workload();
+    int twelve;
+    int start;
+    int last;
+    int per_block;
+    logic [31:0] data;
+    real interval;
+
+    read_lanes();
+    $display("FIGURE lanes %0d", lanes);
+
+    // Time one 12-vertex block into an idle block
+    load_case(0, "e16_twelve");
+    twelve = -1;
+    for (int r = 0; r < case_record_count[0] && twelve < 0; r++)
+      if (case_vertices[0][r] == 12)
+        twelve = r;
+    if (twelve < 0) begin
+      fail("e16_twelve holds no block with 12 vertices");
+      twelve = 0;
+    end
+    apply_settings(case_settings[0]);
+    if (twelve > 0)
+      run_records(0, 0, twelve);
+    run_records(0, twelve, 1);
+    #150.0;
+    apb_read(ADDR_LATENCY, data);
+    $display("FIGURE record_to_triangles_cycles %0d", data[15:0]);
+    if (data[15:0] == 0)
+      fail("LATENCY reads 0 after a block with 12 vertices");
+
+    // Measure the front-end interval
+    load_case(1, "frontend_e4_light");
+    apply_settings(case_settings[1]);
+    per_block = case_triangles[1] * 48 / lanes / case_record_count[1];
+    if (case_triangles[1] * 48 > 12 * lanes * case_record_count[1])
+      $display("note: at %0d lanes the array cannot absorb frontend_e4_light (%0d ray cycles a block), so the interval is the array's",
+               lanes, per_block);
+    accept_log.delete();
+    run_records(1, 0, case_record_count[1]);
+    check_counters("frontend_e4_light");
+    start = case_record_count[1] > 150 ? 100 : case_record_count[1] / 3;
+    last = accept_log.size() - 1;
+    interval = real'(accept_log[last] - accept_log[start]) / real'(last - start);
+    $display("FIGURE block_interval_cycles %0.2f", interval);
+
+    // Measure ray throughput on edge-8 hexagons
+    load_case(0, "workload_e8");
+    apply_settings(case_settings[0]);
+    tlast_log.delete();
+    run_records(0, 0, case_record_count[0]);
+    check_counters("workload_e8");
+    start = tlast_log.size() / 4;
+    last = tlast_log.size() * 3 / 4;
+    interval = real'(tlast_log[last] - tlast_log[start]) / real'(last - start);
+    $display("FIGURE edge8_ray_cycles %0.2f", interval);
+    $display("edge-8 ray tests: %0.1f cycles x %0d lanes = %0.0f per block", interval, lanes, interval * lanes);
+  endtask
+
+  // Run edge 16 and read IDLE in flight
+  task automatic test_e16();
+    logic [31:0] data;
+    offer_mode = 1;
+    run_case("e16_twelve");
+    ready_mode = 1;
+    apply_settings(shifted(case_settings[0], 16'h8000, 16'h8000, 16'h8000));
+    send_records(0, 0, case_record_count[0]);
+    wait (blocks_received >= case_record_count[0] + 3);
+    apb_read(ADDR_STATUS, data);
+    if (expected_queue.size() < 4)
+      fail("bench: too few blocks in flight for the IDLE check");
+    if (data[1] !== 1'b0)
+      fail($sformatf("STATUS reads %08h with %0d blocks in flight", data, expected_queue.size()));
+    wait_drained("e16_twelve moved to 8000");
+    check_counters("e16_twelve moved to 8000");
+  endtask
+
+  // Stall both ports at random
+  task automatic test_backpressure();
+    offer_mode = 1;
+    ready_mode = 1;
+    run_case("random_small", 16'(random32()), 16'(random32()), 16'(random32()));
+    run_case("workload_e8", 16'(random32()), 16'h0000, 16'h0000);
+  endtask
+
+  // Reset the clk side in mid-traffic
+  task automatic test_reset_main();
+    settings_t second;
+    logic [31:0] data;
+    load_case(0, "workload_e8");
+    apply_settings(shifted(case_settings[0], 16'h0101, 16'h0202, 16'h0303));
+
+    // Run until records wait and points leave
+    send_records(0, 0, case_record_count[0]);
+    wait (blocks_received >= 8 && accepted_since_reset - sent_since_reset >= 16);
+
+    // Write new origins without APPLY and check that they wait for the reload
+    second = shifted(case_settings[0], 16'h7777, 16'h8888, 16'hfff1);
+    apb_write(ADDR_ORIGIN_X, {16'h0000, second.origin_x});
+    apb_write(ADDR_ORIGIN_Y, {16'h0000, second.origin_y});
+    apb_write(ADDR_ORIGIN_Z, {16'h0000, second.origin_z});
+    wait (blocks_received >= 12);
+    if (send_queue.size() < 8 || accepted_since_reset - sent_since_reset < 8)
+      fail("bench: reset_main found no records left in the buffer");
+    $display("rst_n asserted with %0d blocks in flight", accepted_since_reset - sent_since_reset);
+
+    // Reset, then offer a fresh frame from the first cycle after the release
+    fork
+      pulse_rst_n(10);
+      begin
+        wait (reset_edges >= 2);
+        current_settings = second;
+        next_settings = second;
+        send_records(0, 0, 40);
+      end
+    join
+    apb_expect(ADDR_ORIGIN_X, {16'h0000, second.origin_x});
+    wait_drained("after rst_n");
+    check_counters("after rst_n");
+
+    // Hold the control side in reset so that the reload must wait
+    $display("both resets, control side held");
+    fork
+      begin
+        wait (apb_reset_edges >= 1);
+        pulse_rst_n(6);
+      end
+      pulse_apb_reset(60);
+      begin
+        wait (reset_edges >= 2);
+        hold_closed = 1'b1;
+        current_settings = reset_settings();
+        next_settings = current_settings;
+        send_records(0, 0, 6);
+      end
+      begin
+        wait (apb_reset_edges >= 1);
+        wait (apb_presetn === 1'b1);
+        hold_closed = 1'b0;
+      end
+    join
+    expect_settings_registers(reset_settings());
+    wait_drained("after both resets");
+    check_counters("after both resets");
+    apb_read(ADDR_LATENCY, data);
+    if (data[15:0] == 0)
+      fail("LATENCY reads 0 after blocks with triangles");
+  endtask
+
+  // Reset the control side in mid-traffic
+  task automatic test_reset_apb();
+    settings_t moved;
+    load_case(0, "workload_e8");
+    moved = shifted(case_settings[0], 16'h1234, 16'h0567, 16'h089a);
+    apply_settings(moved);
+    ready_mode = 1;
+    send_records(0, 0, case_record_count[0]);
+    wait (blocks_received >= 5 && send_queue.size() >= 10);
+    $display("apb_presetn asserted with %0d records still to offer", send_queue.size());
+    pulse_apb_reset(6);
+    expect_settings_registers(reset_settings());
+    apb_expect(ADDR_CTRL, 32'h0);
+    apb_expect(ADDR_ID, ID_VALUE);
+    if (send_queue.size() == 0)
+      fail("bench: every record was accepted before the control reset ended");
+    wait_drained("after apb_presetn");
+    check_counters("after apb_presetn");
+
+    // Send the reset values and run on
+    load_case(1, "random_small");
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_settings("APPLY after the control reset");
+    current_settings = reset_settings();
+    next_settings = current_settings;
+    run_records(1, 0, 40);
+    check_counters("random_small after the control reset");
+  endtask
+
+  // Run a few records on known settings
+  task automatic short_run(int slot, settings_t used, int count);
+    current_settings = used;
+    next_settings = used;
+    settings_kind = 0;
+    run_records(slot, 0, count);
+  endtask
+
+  // Sweep minimum resets over a settings transfer
+  task automatic test_reset_min();
+    settings_t programmed;
+    settings_t previous;
+    int slot;
+
+    load_case(0, "workload_e8");
+    load_case(1, "frontend_e4_light");
+
+    // Start from minimum resets
+    wait_settings("first reload");
+    expect_settings_registers(reset_settings());
+    short_run(0, reset_settings(), 3);
+    check_counters("after the minimum resets");
+
+    // Reset the control side k cycles after APPLY. Only the origin changes, so the clk side may hold either.
+    previous = reset_settings();
+    for (int k = 0; k <= 12; k++) begin
+      programmed = shifted(case_settings[0], 16'(k * 97), 16'(k * 13), 16'(16'hff00 + k));
+      write_settings(programmed);
+      apb_write(ADDR_CTRL, 32'h1);
+      repeat (k) @(posedge apb_pclk);
+      pulse_apb_reset(4);
+      expect_settings_registers(reset_settings());
+      apb_expect(ADDR_CTRL, 32'h0);
+      current_settings = previous;
+      next_settings = programmed;
+      settings_kind = 1;
+      switched = 1'b0;
+      run_records(0, 0, 2);
+      settings_kind = 0;
+      apb_write(ADDR_CTRL, 32'h1);
+      wait_settings($sformatf("APPLY after the control reset at offset %0d", k));
+      short_run(0, reset_settings(), 2);
+      previous = reset_settings();
+    end
+    check_counters("control resets");
+
+    // Reset the clk side k clk cycles, then k control cycles, after APPLY
+    for (int k = 0; k <= 25; k++) begin
+      slot = k % 2;
+      programmed = shifted(case_settings[slot], 16'(k * 31), 16'(k * 7), 16'(k * 1001));
+      write_settings(programmed);
+      apb_write(ADDR_CTRL, 32'h1);
+      if (k <= 12)
+        wait_clk(k);
+      else
+        repeat (k - 13) @(posedge apb_pclk);
+      pulse_rst_n(4);
+      wait_reload($sformatf("reload after rst_n at offset %0d", k));
+      expect_settings_registers(programmed);
+      short_run(slot, programmed, slot == 0 ? 3 : 6);
+      check_counters($sformatf("rst_n at offset %0d", k));
+    end
+
+    // Reset both sides k control cycles after APPLY
+    for (int k = 0; k <= 6; k++) begin
+      programmed = shifted(case_settings[1], 16'(k * 5), 16'(k * 3), 16'(k));
+      write_settings(programmed);
+      apb_write(ADDR_CTRL, 32'h1);
+      repeat (k) @(posedge apb_pclk);
+      fork
+        pulse_rst_n(4);
+        pulse_apb_reset(4);
+      join
+      wait_reload($sformatf("reload after both resets at offset %0d", k));
+      expect_settings_registers(reset_settings());
+      short_run(0, reset_settings(), 2);
+      check_counters($sformatf("both resets at offset %0d", k));
+    end
+  endtask
+
+  // Check registers, errors and APPLY in flight
+  task automatic test_apb();
+    logic [11:0] read_only [5];
+    logic [11:0] unmapped [6];
+    logic [31:0] lanes_value;
+    settings_t first;
+    settings_t second;
+    settings_t third;
+    int max_bx;
+    int max_by;
+
+    // Read reset values
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_read(ADDR_LANES, lanes_value);
+    apb_expect(ADDR_CTRL, 32'h0);
+    apb_expect(ADDR_STATUS, 32'h3);
+    expect_settings_registers(reset_settings());
+    apb_expect(ADDR_LATENCY, 32'h0);
+    apb_expect(ADDR_BLOCKS, 32'h0);
+
+    // Write read-write fields
+    apb_write(ADDR_ORIGIN_X, 32'hffff_ffff);
+    apb_expect(ADDR_ORIGIN_X, 32'h0000_ffff);
+    apb_write(ADDR_ORIGIN_Y, 32'h5a5a_a5a5);
+    apb_expect(ADDR_ORIGIN_Y, 32'h0000_a5a5);
+    apb_write(ADDR_ORIGIN_Z, 32'hffff_5a5a);
+    apb_expect(ADDR_ORIGIN_Z, 32'h0000_5a5a);
+    apb_expect(ADDR_ORIGIN_X, 32'h0000_ffff);
+    apb_write(ADDR_LAYER_SIZE, 32'hffff_ffff);
+    apb_expect(ADDR_LAYER_SIZE, 32'h0000_7f7f);
+    apb_write(ADDR_LAYER_SIZE, 32'h0000_2a55);
+    apb_expect(ADDR_LAYER_SIZE, 32'h0000_2a55);
+    apb_write(ADDR_BLOCK_EDGE, 32'h0);
+    apb_expect(ADDR_BLOCK_EDGE, 32'h0);
+    apb_write(ADDR_BLOCK_EDGE, 32'hffff_fffe);
+    apb_expect(ADDR_BLOCK_EDGE, 32'h2);
+    apb_write(ADDR_BLOCK_EDGE, 32'h3);
+    apb_expect(ADDR_BLOCK_EDGE, 32'h2);
+    apb_write(ADDR_CTRL, 32'hffff_fffe);
+    apb_expect(ADDR_CTRL, 32'h0);
+    for (int b = 0; b < 16; b++) begin
+      apb_write(ADDR_ORIGIN_X, 32'h1 << b);
+      apb_expect(ADDR_ORIGIN_X, 32'h1 << b);
+    end
+
+    // Write read-only and unmapped addresses
+    read_only = '{ADDR_ID, ADDR_LANES, ADDR_STATUS, ADDR_LATENCY, ADDR_BLOCKS};
+    foreach (read_only[i])
+      apb_write(read_only[i], 32'hdead_beef, 1'b1);
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_LANES, lanes_value);
+    apb_expect(ADDR_STATUS, 32'h3);
+    apb_expect(ADDR_LATENCY, 32'h0);
+    apb_expect(ADDR_BLOCKS, 32'h0);
+    unmapped = '{12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC, 12'h016};
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], 32'h0000_0001, 1'b1);
+      apb_expect(unmapped[i], 32'h0, '1, 1'b1);
+    end
+    apb_expect(ADDR_ORIGIN_X, 32'h0000_8000);
+    apb_expect(ADDR_CTRL, 32'h0);
+    apb_expect(ADDR_BLOCK_EDGE, 32'h2);
+
+    // Hold written settings until APPLY
+    load_case(0, "workload_e8");
+    first = shifted(case_settings[0], 16'h0010, 16'h0020, 16'h0030);
+    apply_settings(first);
+    apb_write(ADDR_ORIGIN_X, 32'h0000_4321);
+    run_records(0, 0, 4);
+
+    // Send a new origin while records keep coming
+    second = shifted(case_settings[0], 16'h0a00, 16'h0b00, 16'h0c00);
+    write_settings(second);
+    send_records(0, 4, 100);
+    wait (blocks_received >= 12);
+    next_settings = second;
+    settings_kind = 1;
+    switched = 1'b0;
+    switch_pending = 1'b1;
+    fork
+      apb_write(ADDR_CTRL, 32'h1);
+      begin
+        wait (apb_penable === 1'b1);
+        @(posedge apb_pclk);
+        $display("APPLY written at cycle %0d with %0d blocks in flight", cycle, expected_queue.size());
+        #(request_margin_ns);
+        settings_kind = 2;
+        $display("records from cycle %0d on must take the new origin", cycle);
+      end
+    join
+    apb_expect(ADDR_CTRL, 32'h1);
+    wait_settings("APPLY of a new origin in flight");
+    wait_drained("origin change in flight");
+    if (switch_pending)
+      fail("no block used the origin sent while records were in flight");
+    current_settings = second;
+    settings_kind = 0;
+    check_counters("origin change in flight");
+
+    // Send a new edge with edge-8 records queued
+    load_case(1, "frontend_e4_light");
+    third = shifted(case_settings[1], 16'h0005, 16'h0006, 16'h0007);
+    send_records(0, 104, 30);
+    wait (send_queue.size() == 0);
+    write_settings(third);
+    next_settings = third;
+    switch_pending = 1'b1;
+    apb_write(ADDR_CTRL, 32'h1);
+    #(request_margin_ns);
+    settings_kind = 2;
+    send_records(1, 0, 40);
+    apb_expect(ADDR_CTRL, 32'h1);
+    wait_settings("APPLY of a new edge in flight");
+    wait_drained("edge change in flight");
+    if (switch_pending)
+      fail("no block used the edge sent while records were in flight");
+    current_settings = third;
+    settings_kind = 0;
+    check_counters("edge change in flight");
+
+    // Raise range errors and clear them with rst_n
+    max_bx = 0;
+    max_by = 0;
+    for (int r = 40; r < 60; r++) begin
+      if (int'(case_records[1][r][5:0]) > max_bx)
+        max_bx = int'(case_records[1][r][5:0]);
+      if (int'(case_records[1][r][11:6]) > max_by)
+        max_by = int'(case_records[1][r][11:6]);
+    end
+    third.width = max_bx;
+    apply_settings(third);
+    run_records(1, 40, 20);
+    check_counters("narrow layer");
+    if (!range_error_expected)
+      fail("bench: the narrow layer raised no range error");
+    third.width = 64;
+    apply_settings(third);
+    run_records(1, 60, 10);
+    check_counters("range error held");
+    pulse_rst_n(8);
+    wait_reload("reload after rst_n");
+    apb_expect(ADDR_STATUS, 32'h3);
+    apb_expect(ADDR_BLOCKS, 32'h0);
+    apb_expect(ADDR_LATENCY, 32'h0);
+    third.height = max_by;
+    apply_settings(third);
+    run_records(1, 0, 60);
+    check_counters("low layer");
+    if (!range_error_expected)
+      fail("bench: the low layer raised no range error");
+    apb_expect(ADDR_LANES, lanes_value);
+  endtask
+
+  // Run the selected test
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    quarter_ns = period_ns / 4.0;
+    $display("test %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
+    random_state = random_state ^ 32'(seed * 32'h9e37_79b9);
+    current_settings = reset_settings();
+    next_settings = current_settings;
+
+    if (test_name == "reset_min") begin
+      initial_reset(4, 4);
+    end else begin
+      initial_reset(16, 4);
+      wait_settings("first reload");
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "far": begin
+        ready_mode = 1;
+        run_case("layer64_far");
+      end
+      "e16": test_e16();
+      "degenerate": begin
+        run_case("degenerate");
+        ready_mode = 1;
+        run_case("same_bank", 16'hfffc, 16'h0000, 16'h0004);
+      end
+      "frontend": begin
+        offer_mode = 1;
+        run_case("frontend_e4", 16'h1234, 16'hfff0, 16'h8001);
+        ready_mode = 1;
+        run_case("frontend_e4_light");
+      end
+      "reset_main": test_reset_main();
+      "reset_apb": test_reset_apb();
+      "reset_min": test_reset_min();
+      "apb": test_apb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (send_queue.size() != 0 || expected_queue.size() != 0)
+      fail($sformatf("%0d records unsent and %0d blocks missing at the end", send_queue.size(), expected_queue.size()));
+    $display("%0d blocks and %0d beats checked, %0d beats wrong, %0d other errors", blocks_received, beats_received,
+             beat_errors, errors - beat_errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
