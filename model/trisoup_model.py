@@ -308,8 +308,13 @@ def bitmap_words(voxels, edge):
     return words
 
 
+def scan_key(voxel, edge):
+    bank, word, bit = bitmap_place(voxel, edge)
+    return word, bank, bit
+
+
 def scan_order(voxels, edge):
-    return sorted(voxels, key=lambda voxel: bitmap_place(voxel, edge))
+    return sorted(voxels, key=lambda voxel: scan_key(voxel, edge))
 
 
 def reconstruct_block(record, store, edge_code):
@@ -450,6 +455,11 @@ def test_hexagon(failures):
     check("scan order", voxels, sorted(expected, key=lambda p: (
         0, 4 * (p[0] & 1) + 2 * (p[1] & 1) + (p[2] & 1),
         (p[0] >> 1) + 2 * (p[1] >> 1) + 4 * (p[2] >> 1))), failures)
+
+    # Scan words before banks: at edge 8, z = 4 lies in word 1
+    spread = [(0, 0, 4), (1, 0, 0), (0, 0, 1), (0, 0, 0)]
+    check("scan order across words", scan_order(spread, 8),
+          [(0, 0, 0), (0, 0, 1), (1, 0, 0), (0, 0, 4)], failures)
 
     tw = pack_triangle_words(block)
     check("word first and last flags",
