@@ -1,0 +1,127 @@
+include = "signoff/trisoup_recon.limits.toml"
+design = "design.json"
+
+# Macros: kit views, own behavioural models
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib"
+model = ["sim/macros/fakeregfile_32x46.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/trisoup_recon_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trisoup_recon_shift.sdc"]
+
+# Port budgets that the specification's limits leave open
+# The ready of the record port leaves with the same budget as the record's
+# input, and the point port's ready arrives with the same budget as its
+# output, because each neighbour times its handshake like its data.
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.280]
+
+# Scan pins in functional mode reach only scan multiplexers and tied outputs.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+
+# Every pin in shift, at 100 MHz from the tester.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Resets in shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode holds both synchronized resets inactive in shift, so the reset pins reach only the synchronizer stages"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "main reset pin, asynchronous to every clock, taken into clk by u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "control reset pin, asynchronous to every clock, taken into the APB domain by u_apb_reset_sync"
+
+# Settings handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.send_request*"]
+reason = "settings send request, a level held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.send_acknowledge*"]
+reason = "settings send acknowledge, a level held until the request is seen low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.reload_request*"]
+reason = "reload request after rst_n, a level held until the settings are taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.settings_hold*"]
+reason = "loaded as the send request rises and stable while it is high; the clk side loads its copy only after the synchronized request"
+
+# Status handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.status_request*"]
+reason = "status request, a level held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.status_acknowledge*"]
+reason = "status acknowledge, a level held until the request is seen low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.status_hold*"]
+reason = "loaded as the status acknowledge rises and stable while it is high; the APB side captures it only after the synchronized acknowledge"
+
+# Built views
+[files]
+synth = "build/synth/trisoup_recon.v"
+def = "build/final/trisoup_recon.def"
+gds = "build/final/trisoup_recon.gds"

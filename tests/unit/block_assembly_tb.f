@@ -1,0 +1,3 @@
++incdir+tests/unit
+rtl/block_assembly.sv
+tests/unit/block_assembly_tb.sv

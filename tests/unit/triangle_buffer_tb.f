@@ -1,0 +1,4 @@
+sim/macros/fakeram7_64x256.sv
+rtl/sram_64x256.sv
+rtl/triangle_buffer.sv
+tests/unit/triangle_buffer_tb.sv

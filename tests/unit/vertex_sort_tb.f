@@ -1,0 +1,3 @@
++incdir+tests/unit
+rtl/vertex_sort.sv
+tests/unit/vertex_sort_tb.sv
