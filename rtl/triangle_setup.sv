@@ -254,8 +254,8 @@ module triangle_setup (
   end
 
   // Stage 5: the triangle word
-  logic        empty_5;
-  logic [15:0] stamp_5;
+  logic [162:0] word_5;
+  logic [15:0]  stamp_5;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,33 +267,32 @@ module triangle_setup (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      tw_data[26:0] <= corner_4[0];
-      tw_data[53:27] <= corner_4[1];
-      tw_data[80:54] <= corner_4[2];
-      tw_data[102:81] <= position_4;
-      tw_data[105:103] <= flags_4;
+      word_5[26:0] <= corner_4[0];
+      word_5[53:27] <= corner_4[1];
+      word_5[80:54] <= corner_4[2];
+      word_5[102:81] <= position_4;
+      word_5[105:103] <= flags_4;
       for (int a = 0; a < 3; a++) begin
         logic [18:0] term_uv;
         logic [18:0] term_vu;
         term_uv = negative_uv_4[a] ? -{1'b0, product_uv_4[a]} : {1'b0, product_uv_4[a]};
         term_vu = negative_vu_4[a] ? -{1'b0, product_vu_4[a]} : {1'b0, product_vu_4[a]};
-        tw_data[106 + 19*a +: 19] <= term_uv - term_vu;
+        word_5[106 + 19*a +: 19] <= term_uv - term_vu;
       end
-      tw_data[255:163] <= '0;
-      empty_5 <= flags_4[2];
       stamp_5 <= stamp_4;
     end
   end
 
-  assign tw_first = tw_data[103];
-  assign tw_last = tw_data[104];
+  assign tw_data = {93'd0, word_5};
+  assign tw_first = word_5[103];
+  assign tw_last = word_5[104];
 
   // Latency of the block whose last triangle is written now
   always_ff @(posedge clk) begin
     if (rst) begin
       latency_valid <= 1'b0;
     end else begin
-      latency_valid <= tw_valid && tw_ready && tw_last && !empty_5;
+      latency_valid <= tw_valid && tw_ready && tw_last && !word_5[105];
     end
   end
 
