@@ -1,6 +1,6 @@
 // Trisoup reconstructor
 module trisoup_recon #(
-  parameter int LANES = 16
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

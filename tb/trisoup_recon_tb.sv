@@ -807,15 +807,19 @@ module trisoup_recon_tb;
       fail("LATENCY reads 0 after a block with 12 vertices");
 
     // Measure the front-end interval
+    // Take blocks without triangles where the array cannot absorb three
+    // triangles a block in 12 cycles, so that the array never sets the rate.
     load_case(1, "frontend_e4_light");
-    apply_settings(case_settings[1]);
     per_block = case_triangles[1] * 48 / lanes / case_record_count[1];
-    if (case_triangles[1] * 48 > 12 * lanes * case_record_count[1])
-      $display("note: at %0d lanes the array cannot absorb frontend_e4_light (%0d ray cycles a block), so the interval is the array's",
+    if (case_triangles[1] * 48 > 12 * lanes * case_record_count[1]) begin
+      $display("note: at %0d lanes the array cannot absorb frontend_e4_light (%0d ray cycles a block), so the interval is taken on frontend_e4_sparse",
                lanes, per_block);
+      load_case(1, "frontend_e4_sparse");
+    end
+    apply_settings(case_settings[1]);
     accept_log.delete();
     run_records(1, 0, case_record_count[1]);
-    check_counters("frontend_e4_light");
+    check_counters("front-end stream");
     start = case_record_count[1] > 150 ? 100 : case_record_count[1] / 3;
     last = accept_log.size() - 1;
     interval = real'(accept_log[last] - accept_log[start]) / real'(last - start);

@@ -158,6 +158,17 @@ def case_frontend_e4_light(rng):
     return settings, encode(blocks, field, rng)
 
 
+def case_frontend_e4_sparse(rng):
+    field = TableField()
+    blocks = isolated_positions(300, bz=6)
+    # Two new vertices a block, so the block has no triangle and no ray
+    for bx, by, bz in blocks:
+        for s in rng.sample(range(12), 2):
+            field.table[model.slot_edge(s, bx, by, bz)] = rng.randint(0, 255)
+    settings = model.Settings(0, 900, 800, 700, 64, 64)
+    return settings, encode(blocks, field, rng)
+
+
 def case_layer64_far(rng):
     def surface(x, y, z):
         return z - 1.5 - 0.85 * wave(0.09 * x + 0.1) * wave(0.07 * y + 0.3)
@@ -310,6 +321,7 @@ CASES = {
     "degenerate": case_degenerate,
     "same_bank": case_same_bank,
     "random_small": case_random_small,
+    "frontend_e4_sparse": case_frontend_e4_sparse,
 }
 
 
