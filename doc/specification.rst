@@ -205,6 +205,151 @@ The point scan takes the words of a half in order. For each word it takes
 the banks 0 to 7, and in each bank the set bits from bit 0 upwards. That is
 the order of the points on the point port.
 
+Pipeline
+========
+
+The block is one pipeline on ``clk``. Records enter a 64-deep buffer, the
+edge store gathers each block's vertices, the front end turns them into
+triangle words, and the ray array, the hit merge and the point scan turn the
+triangles into points.
+
+==================  ==========================  =======================================
+Unit                Memories                    Job
+==================  ==========================  =======================================
+record_buffer       4 x fakeregfile_64x64       record FIFO, 256 bits by 64
+edge_store          24 x fakeram7_256x32        gather of 12 edges, write buffer
+gather_crossbar                                 request and return registers of the hub
+far_edge_store                                  edges on the far faces x = 64, y = 64
+block_assembly                                  centroid, dominant axis, pseudo-angles
+vertex_sort                                     rank by (angle, slot)
+triangle_setup                                  triangle fan, per-axis areas
+triangle_buffer     2 x fakeram7_64x256         ping-pong triangle words
+ray_array                                       tiles of ``LANES`` rays, coefficients
+ray_lane                                        one ray test a cycle
+hit_merge                                       queue of tile results, masked writes
+voxel_bitmap        8 x fakeregfile_32x46       two halves of voxel bits
+point_scan                                      scan, packing, point port
+apb_regs, control                               registers and crossings
+==================  ==========================  =======================================
+
+Latency
+-------
+
+Cycles count from the clock edge at which a record is accepted on the record
+port, for a block with 12 vertices entering an empty block.
+
+============================================  ==========
+Step                                          Cycle
+============================================  ==========
+record written to the buffer                  0
+record taken by the edge store (G1)           2
+gathered vertices registered (G5)             7
+assembly done (10 stages)                     17
+sort done (3 stages)                          20
+last of 12 triangle words written             37
+============================================  ==========
+
+The specification's bound is 42 cycles to the last triangle written. The
+``LATENCY`` register reads the figure for every block with at least one
+triangle.
+
+Throughput
+----------
+
+The front end accepts a block every 12 cycles when each block carries 12
+new vertices, because the single write port of the edge store commits one
+vertex a cycle. Blocks with fewer new vertices go faster, down to one block
+every 4 cycles, since one gather is in flight between G2 and G5. Triangle
+setup writes one word a cycle, and credits for four blocks hold the front
+end back while the triangle buffer is full.
+
+The ray array takes ``LANES`` consecutive rays of a triangle's stream of
+``3 * E * E`` rays each cycle. A tile may span two axes, never two
+triangles, because ``LANES`` divides 48. An edge-8 block of six triangles
+takes ``1152 / LANES`` cycles (192 at six lanes), with no bubble between
+tiles, triangles or blocks.
+
+Edge store
+----------
+
+An edge along axis ``a`` whose lower corner is ``(cx, cy, cz)`` lives in bank
+``8a + 4 cx[0] + 2 cy[0] + cz[0]``, word ``{cy[5:1], cx[5:3]}`` and byte
+``cx[2:1]``. The four edges of a block along one axis differ in the parity of
+the two other coordinates, so a block's 12 edges use 12 different banks. Two
+corner layers, selected by ``cz[0]``, fill the 24 banks exactly.
+
+The gather takes five cycles for every edge:
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+G1     bank, word and byte of each edge, write-buffer check
+G2     request registers of the hub drive the bank pins
+G3     bank read, read data returns to the hub's return registers
+G4     the one bank that the write port took in G2 is read now
+G5     byte select, bypass against the write buffer, vertices registered
+=====  ==================================================================
+
+The request and the return each take one cycle with no register outside the
+hub, so the placement of the banks decides whether they fit.
+
+New vertices are merged into their words at G5 and wait in a write buffer of
+one entry per bank. An entry is empty, pending or committed. The write port
+commits one pending entry every cycle, the gather's G2 cycle included, and
+prefers the banks that the next block reads. A committed entry stays as a
+bypass copy of its word until the next merge into its bank replaces it. A
+gather whose bank and word match an entry takes the entry's data.
+
+A block leaves G1 at the end of a cycle only if at most four entries are
+pending after that cycle's commit and merge. The port then commits in each
+of the block's cycles G2 to G5, so every older entry is written before the
+block merges, and a merge never meets a pending entry of another word. A
+block that follows a block with ``k`` new vertices leaves G1
+``max(4, k)`` cycles after it. The Murphi model (``make model``) checks this
+rule together with the bypass and the delayed read. It shows that every
+gather returns the last value written, that no merge lands on a pending entry
+of another word, and that the pipeline always drains.
+
+Corners at ``cx = 64`` or ``cy = 64`` lie outside the banks and are kept in
+flip-flops: 64 y-edges at ``x = 64`` and 64 x-edges at ``y = 64`` for each
+corner layer, each vertex written through its own clock gate, and one
+z-edge register for each of the two far faces. A far z-edge lives only
+within one block layer and is read by the next block on that face.
+
+Ray test
+--------
+
+A shared coefficient unit computes, one axis a cycle, the edge-function
+coefficients of ``w1`` and ``w2``, the divisor ``|D|`` and the depth plane of
+each triangle. Each lane evaluates the two edge functions at its ray,
+forms ``w0 = |D| - w1 - w2`` after folding in the sign of ``D``, and finds
+the voxel index with a five-step restoring division. A tile result leaves
+the lanes eight cycles after issue.
+
+Hit merge and bitmap
+--------------------
+
+Tile results with hits wait in a queue. All eight banks work on the oldest
+tile together. Each bank writes the word of its lowest pending lane in one
+masked write, together with every other pending lane of that word, so a
+tile whose hits fall into one word per bank retires in one cycle. The array
+stalls only when the queue is nearly full.
+
+A half of the bitmap is handed to the point scan only when the tile that
+ends its block has left the queue in all eight banks, so every hit of the
+block has been written before the scan reads a word. The array starts a
+block in a half only when that half is free, which it is once the scan has
+issued the clear of the half's last word.
+
+Point scan
+----------
+
+The scan reads a word of all eight banks in one cycle and clears it in the
+same cycle (a read returns the old word). It takes up to four points a cycle
+and packs them four to a beat. A block whose scan finds no point ends with
+one beat with ``m_axis_tkeep`` all zero, so every accepted record gives
+exactly one ``m_axis_tlast``.
+
 Clocks, resets and settings
 ===========================
 
@@ -285,3 +430,85 @@ In ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and ``clk`` runs at
 100 MHz. A clock mux clocks the APB domain from ``clk``, so the 16 chains
 shift on one clock. ``test_mode`` holds both internal resets inactive. Clock
 gates take ``scan_en`` on their test enable.
+
+Implementation
+==============
+
+Sizing
+------
+
+``LANES`` is set from the first full-size synthesis to the allowed value
+that comes nearest the estimate of 80,000 cells. Each lane adds about 3,100
+cells with its share of the hit queue and the tile logic, and the rest of
+the block is about 64,000 cells, so six lanes give about 82,600 cells
+(runs 01 and 02 in ``runs/``). The ``LANES`` register reads the value.
+
+Port budgets
+------------
+
+The specification's limits give the record port's input, the point port's
+output and the APB budgets. The other port budgets are set here.
+
+==================  =====  =====================================================
+Port                Mode   Budget
+==================  =====  =====================================================
+s_axis_tready       func   output, 280 ps of the cycle taken outside (as the
+                           record's input, because the decoder abuts)
+m_axis_tready       func   input, arrives 355 ps into the cycle (as the point
+                           port's output, because the writer is across a channel)
+scan_in, scan_en    func   input, 280 ps
+scan_out            func   output, 280 ps
+every port          shift  input and output, 2.0 ns of the 10 ns cycle
+==================  =====  =====================================================
+
+Every budget counts from the mean clock arrival at the registers, so the
+clock tree's insertion delay does not reduce it.
+
+Crossings are bounded to one ``clk`` period (709 ps) of wire and logic
+between the launching register and the first synchronizer stage or the held
+word's capture register. The asynchronous reset pins are bounded to their
+synchronizers in the same way.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. The record port
+enters on the west edge, the record buffer stands beside it, the edge banks
+and the gather hub fill the middle, the triangle buffers face the lanes, and
+the bitmap banks and the point scan sit at the east edge beside the point
+port.
+
+The 24 edge banks (8.36 x 42 um each) stand in two rows of 12 along the
+north and south edges, banks 0 to 11 in the north row. Banks are mirrored in
+pairs so that their pin edges face a shared channel of 4.32 um, which holds
+wires and no cells, and neighbouring pairs stand back to back. A pair is
+therefore ``2 x 8.36 + 4.32 = 21.04`` um wide, and a row of six pairs spans
+126.3 um. Each channel leads into the middle band, where the hub's request
+and return registers sit, so the farthest bank pin lies about 63 um along
+and 50 um across from the hub.
+
+The two triangle buffers (33.25 x 46.8 um) stand at the north and south
+edges east of the banks, pins facing the lanes. The eight bitmap banks
+(6.08 x 16.8 um) stand in two columns of four near the east edge, pins
+facing west. Every macro has a halo of 2.16 um, soft blockages keep cells
+out of the channel mouths, and macros stand flush with the core edge where
+a row beside them would be shorter than 14 um.
+
+Pins: the record port on the west edge and the point port on the east edge,
+on M4 and M6 in bit order; APB, clocks, resets, scan and ``test_mode`` on
+the south edge on M5, with ``clk`` at the middle of the south edge. Signals
+use M1 to M7. M8 and M9 carry power only.
+
+The die is a 2:1 rectangle, long axis west to east. Until the RTL freeze it
+is 310 x 155 um. At the freeze it is sized for 62% utilization, counting
+cells, taps and macros over the core, and it never grows after that.
+
+Power
+-----
+
+The grid has M1 and M2 rails on every row, M5 straps at a 2.16 um pitch over
+rows and macros (which take the macros' M4 supply pins), and a mesh of 1.6 um
+straps on M8 and M9 at a 19.2 um pitch. The chip feeds each rail through
+bumps on a 57.6 um grid, every third M9 strap of the rail, and IR drop is
+computed with those bumps as the sources. The specification's limit is 2%
+per rail, with the macro power of the limits at one read per cycle.

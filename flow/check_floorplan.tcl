@@ -258,7 +258,7 @@ proc next_scan_flop {net} {
       }
       continue
     }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       foreach output [$instance getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [next_scan_flop [$output getNet]]
@@ -280,7 +280,7 @@ proc reaches_port {net port_name} {
   }
   foreach pin [$net getITerms] {
     set instance [$pin getInst]
-    if {[$pin isInputSignal] && [regexp {^(BUF|INV|HB)} [[$instance getMaster] getName]]} {
+    if {[$pin isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$instance getMaster] getName]]} {
       foreach output [$instance getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port_name]} {
           return 1

@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-export DIE_AREA = 0 0 290 145
-export CORE_AREA = 1.08 1.08 288.92 143.91
+export DIE_AREA = 0 0 310 155
+export CORE_AREA = 1.08 1.08 308.88 153.90
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
