@@ -37,6 +37,12 @@ puts "synth: reading [llength $rtl_files] files"
 read_rtl -top trisoup_recon {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
+# Count no clock tree at the ports
+# The port budgets count from the mean clock arrival at the registers, so the
+# tree's insertion delay cancels at the ports; counted, it makes the point
+# port's outputs unreachable and relaxes every path of the clock.
+set_layout_estimate -figures {latency 0}
+
 # Build
 puts "synth: building"
 synthesize
@@ -60,6 +66,7 @@ if {$mode eq "units"} {
   exit
 }
 write_netlist $out_dir/trisoup_recon.v
+report_estimate -path_count 4 > $out_dir/synth_estimate.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 
 # Count threshold flavours
