@@ -5,5 +5,8 @@ SYNTH_RUN = gatesyn $(PROJECT_DIR)/tools/synth.tcl
 
 # Place and route
 LAYOUT_EXE = /usr/local/bin/laypnr
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_SHELL = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
+
+# Bound the skew of the clock tree, or the tree builder spends it on timing.
+LAYOUT_CTS_ARGS = -max_skew 30
