@@ -8,7 +8,7 @@ STAMPS := $(BUILD)/stamps
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/config.mk
 
-.PHONY: all synth floorplan place check model clean FORCE
+.PHONY: all synth floorplan place cts route final check model clean FORCE
 all: place
 
 # RTL from design.json, unless RTL_FILES is given
@@ -90,6 +90,59 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha
 place: $(STAMPS)/place.done
 	@$(MAKE) --no-print-directory check
 
+# Clock tree
+CTS_DIR := $(BUILD)/cts
+CTS_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,cts.tcl post_cts.tcl stage_timing.tcl)
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
+	$(call content_stamp,$(CTS_INPUTS) $(FUNC_SDC) $(RESULTS)/3_place.odb)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	@echo "cts: clock tree, macro clocks, repair at both corners"
+	$(ORFS) CTS_OUT=$(CTS_DIR) LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)" do-cts
+	touch $@
+
+cts: $(STAMPS)/cts.done
+
+# Routing
+ROUTE_DIR := $(BUILD)/route
+ROUTE_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,global_route.tcl global_route_report.tcl route_report.tcl stage_timing.tcl)
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
+	$(call content_stamp,$(ROUTE_INPUTS) $(RESULTS)/4_cts.odb)
+
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	@echo "route: global route"
+	$(ORFS) ROUTE_OUT=$(ROUTE_DIR) do-5_1_grt
+	@cat $(ROUTE_DIR)/global_route.rpt
+	@echo "route: detailed route"
+	$(ORFS) ROUTE_OUT=$(ROUTE_DIR) do-5_2_route
+	@cat $(ROUTE_DIR)/route.rpt
+	touch $@
+
+route: $(STAMPS)/route.done
+
+# Fill, final database, DEF and GDS
+FINAL_DIR := $(BUILD)/final
+FINAL_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,final.tcl final_report.tcl stage_timing.tcl)
+
+$(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
+	$(call content_stamp,$(FINAL_INPUTS) $(RESULTS)/5_2_route.odb)
+
+$(STAMPS)/final.done: $(STAMPS)/final.sha
+	@echo "final: filler cells"
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "final: final database, extraction and timing at both corners"
+	$(ORFS) FINAL_OUT=$(FINAL_DIR) do-finish
+	@echo "final: GDS merge"
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/trisoup_recon.def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/trisoup_recon.gds
+	@echo "final: wrote $(FINAL_DIR)/trisoup_recon.def and trisoup_recon.gds"
+	touch $@
+
+final: $(STAMPS)/final.done
+
 # Floorplan and scan check
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -113,4 +166,4 @@ endif
 endif
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth*.log $(ORFS_HOME) $(PLACE_DIR) $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/synth*.log $(ORFS_HOME) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(STAMPS)

@@ -54,3 +54,38 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Corners
+# Every stage times and repairs at SS and FF. The macros have one view, which
+# serves both corners under the SDC's macro derates.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/trisoup_recon_func.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+                  $(LAYOUT_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Global route
+# Repair at global route is left out while the clock is missed by far,
+# because its incremental reroute stopped the detailed router (DRT-9419).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+export OR_SEED = 1
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

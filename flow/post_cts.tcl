@@ -1,0 +1,117 @@
+# Clock tree finish
+
+source $::env(FLOW_DIR)/stage_timing.tcl
+set block [ord::get_db_block]
+
+# Collect the leaf nets of the register tree
+set leaf_nets [dict create]
+foreach instance [$block getInsts] {
+  set clock_pin [$instance findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && ![[$instance getMaster] isBlock]} {
+    dict set leaf_nets [[$clock_pin getNet] getName] 1
+  }
+}
+
+# Find the distance from a net's driver to a point
+proc driver_distance {net x y} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      lassign [[$pin getInst] getLocation] driver_x driver_y
+      return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    }
+  }
+  return 1e12
+}
+
+# Find the leaf whose buffer is nearest to a point
+proc nearest_leaf {names x y} {
+  set best ""
+  set best_distance 1e12
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    set distance [driver_distance $net $x $y]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
+# Give each macro a leaf buffer of its own
+# The buffer is fed from the net above the leaf that clocks the registers
+# around the macro (those that drive its inputs or take its outputs within
+# three cells), so it stands at the same level of the tree as the register
+# leaves, and the request and return registers and the macro pins arrive
+# together. A macro pin hung straight on a register leaf loaded that leaf
+# with up to four macros and 40 um of wire, which made the macros 120 ps late.
+set macro_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set hung 0
+foreach entry $::macro_clock_pins {
+  lassign $entry instance_name pin_name
+  set instance [$block findInst $instance_name]
+  set cell [get_cells [string map {\\ \\\\ [ \\[ ] \\]} $instance_name]]
+  set neighbours [concat \
+    [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -only_cells -levels 3] \
+    [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -only_cells -levels 3]]
+  set candidates {}
+  foreach neighbour $neighbours {
+    set register [$block findInst [get_full_name $neighbour]]
+    if {$register eq "NULL" || [[$register getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      lappend candidates [[$clock_pin getNet] getName]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    set candidates [dict keys $leaf_nets]
+  }
+  set macro_pin [$instance findITerm $pin_name]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set leaf [lindex [nearest_leaf [lsort -unique $candidates] $pin_x $pin_y] 0]
+
+  # Feed the new buffer from the leaf's own input
+  set parent_net ""
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal]} {
+      foreach input [[$pin getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set parent_net [$input getNet]
+        }
+      }
+    }
+  }
+  set buffer_name "clkbuf_macro_$hung"
+  set buffer [odb::dbInst_create $block $macro_buffer $buffer_name]
+  set macro_net [odb::dbNet_create $block "clknet_macro_$hung"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $macro_net
+  $macro_pin connect $macro_net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: $instance_name/$pin_name on $buffer_name, fed from [$parent_net getName]"
+  incr hung
+}
+global_connect
+detailed_placement
+puts "post_cts: $hung macro clock pins hung on the register tree"
+
+# Time with the built tree
+# The SDC is read again so that the port budgets count from the clock's mean
+# arrival at the registers.
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Report the tree
+estimate_parasitics -placement
+write_stage_timing $::env(CTS_OUT)
