@@ -1,7 +1,7 @@
 // Hit merge
 module hit_merge #(
   parameter int LANES = 16,
-  parameter int LANE_PIPE = 12
+  parameter int LANE_PIPE = 8
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -29,10 +29,11 @@ module hit_merge #(
   output logic [9:0]            full_bz
 );
 
-  // Room for the tiles still in the lanes plus four tiles of slack
+  // Every tile goes through the queue. Four entries above the LANE_PIPE + 2
+  // kept free for the lanes absorb runs of tiles that need a second write, so
+  // the edge-8 workload never stalls the array.
   localparam int DEPTH = LANE_PIPE + 6;
-  localparam int FIFO_DEPTH = DEPTH - 1;
-  localparam int PTR_BITS = width_for(FIFO_DEPTH - 1);
+  localparam int PTR_BITS = width_for(DEPTH - 1);
   localparam int COUNT_BITS = width_for(DEPTH);
   localparam int STALL_LEVEL = DEPTH - LANE_PIPE - 2;
 
@@ -46,34 +47,36 @@ module hit_merge #(
   // Each lane is kept as {bank[2:0], word[3:0], bit[4:0]}
   typedef logic [11:0] place_t;
 
-  logic [LANES-1:0]  in_hit;
-  place_t            in_place [LANES];
-  logic              in_store;
+  place_t              in_place [LANES];
+  logic                in_store;
 
-  logic [LANES-1:0]  fifo_hit [FIFO_DEPTH];
-  place_t            fifo_place [FIFO_DEPTH][LANES];
-  logic              fifo_half [FIFO_DEPTH];
-  logic              fifo_end [FIFO_DEPTH];
-  logic [21:0]       fifo_position [FIFO_DEPTH];
+  logic [LANES-1:0]    queue_hit [DEPTH];
+  place_t              queue_place [DEPTH][LANES];
+  logic                queue_half [DEPTH];
+  logic                queue_end [DEPTH];
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
-  logic [COUNT_BITS-1:0] fifo_count;
+  logic [COUNT_BITS-1:0] queue_count;
+  logic [21:0]         half_position [2];
 
-  logic              head_valid;
-  logic [LANES-1:0]  head_pending;
-  place_t            head_place [LANES];
-  logic              head_half;
-  logic              head_end;
-  logic [21:0]       head_position;
+  logic                head_valid;
+  logic [LANES-1:0]    head_pending;
+  place_t              head_place [LANES];
+  logic                head_half;
+  logic                head_end;
 
-  logic [3:0]        bank_word [8];
-  logic [7:0]        bank_active;
-  logic [LANES-1:0]  lane_write;
-  logic              head_done;
-  logic              head_load;
-  logic              fifo_pop;
-  logic              fifo_push;
-  logic [COUNT_BITS-1:0] occupancy;
+  logic                write_hold;
+  logic [LANES-1:0]    lane_write;
+  logic [7:0]          bank_active;
+  logic [3:0]          bank_word [8];
+  logic                write_half;
+  logic [3:0]          write_word [8];
+  logic [LANES-1:0]    write_lane;
+  logic [7:0]          write_bit [LANES];
+  logic                head_done;
+  logic                head_load;
+  logic                queue_pop;
+  logic                full_wait;
 
   // Place each lane in its bank, word and bit
   always_comb begin
@@ -94,99 +97,22 @@ module hit_merge #(
     end
   end
 
-  // Drop tiles without hits unless they end a block
-  assign in_hit = out_valid ? out_hit : '0;
+  // Queue tiles with hits and every block end
   assign in_store = out_valid && (|out_hit || out_block_end);
 
-  // Pick the word of the lowest pending lane in each bank
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      logic seen;
-      seen = 1'b0;
-      bank_word[bank] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (head_pending[lane] && head_place[lane][11:9] == bank[2:0] && !seen) begin
-          bank_word[bank] = head_place[lane][8:5];
-        end
-        seen = seen || (head_pending[lane] && head_place[lane][11:9] == bank[2:0]);
-      end
-      bank_active[bank] = seen && !bank_write_busy[bank];
-    end
-  end
-
-  // Write every pending lane that shares its bank's word
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0] bank;
-      bank = head_place[lane][11:9];
-      lane_write[lane] = head_pending[lane] && !bank_write_busy[bank]
-                         && head_place[lane][8:5] == bank_word[bank];
-    end
-  end
-
-  always_comb begin
-    bank_wmask = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_write[lane]) begin
-        bank_wmask[{head_place[lane][11:9], head_place[lane][4:0]}] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      bank_wen[bank] = bank_active[bank];
-      bank_waddr[5*bank +: 5] = {head_half, bank_word[bank]};
-    end
-  end
-
-  // Retire the head once every hit has been written
-  assign head_done = head_valid && ((head_pending & ~lane_write) == '0);
-  assign head_load = !head_valid || head_done;
-  assign fifo_pop = head_load && fifo_count != '0;
-  assign fifo_push = in_store && !(head_load && fifo_count == '0);
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid <= 1'b0;
-      head_pending <= '0;
-    end else if (head_load) begin
-      if (fifo_count != '0) begin
-        head_valid <= 1'b1;
-        head_pending <= fifo_hit[read_ptr];
-      end else begin
-        head_valid <= in_store;
-        head_pending <= in_hit;
-      end
-    end else begin
-      head_pending <= head_pending & ~lane_write;
+    if (in_store) begin
+      queue_hit[write_ptr] <= out_hit;
+      queue_place[write_ptr] <= in_place;
+      queue_half[write_ptr] <= out_half;
+      queue_end[write_ptr] <= out_block_end;
     end
   end
 
+  // Keep the block position per half, because a half holds one block until it is scanned
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      if (fifo_count != '0) begin
-        head_place <= fifo_place[read_ptr];
-        head_half <= fifo_half[read_ptr];
-        head_end <= fifo_end[read_ptr];
-        head_position <= fifo_position[read_ptr];
-      end else begin
-        head_place <= in_place;
-        head_half <= out_half;
-        head_end <= out_block_end;
-        head_position <= {out_bz, out_by, out_bx};
-      end
-    end
-  end
-
-  // Queue tiles behind the head
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_hit[write_ptr] <= in_hit;
-      fifo_place[write_ptr] <= in_place;
-      fifo_half[write_ptr] <= out_half;
-      fifo_end[write_ptr] <= out_block_end;
-      fifo_position[write_ptr] <= {out_bz, out_by, out_bx};
+    if (out_valid && out_block_end) begin
+      half_position[out_half] <= {out_bz, out_by, out_bx};
     end
   end
 
@@ -194,42 +120,141 @@ module hit_merge #(
     if (rst) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      fifo_count <= '0;
+      queue_count <= '0;
     end else begin
-      if (fifo_push) begin
-        write_ptr <= (write_ptr == PTR_BITS'(FIFO_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      if (in_store) begin
+        write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
-      if (fifo_pop) begin
-        read_ptr <= (read_ptr == PTR_BITS'(FIFO_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      if (queue_pop) begin
+        read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      fifo_count <= fifo_count + COUNT_BITS'(fifo_push) - COUNT_BITS'(fifo_pop);
+      queue_count <= queue_count + COUNT_BITS'(in_store) - COUNT_BITS'(queue_pop);
     end
   end
 
   // Stall while fewer than LANE_PIPE + 2 entries are free
-  assign occupancy = fifo_count + COUNT_BITS'(head_valid);
-  assign merge_stall = occupancy > COUNT_BITS'(STALL_LEVEL);
+  assign merge_stall = queue_count > COUNT_BITS'(STALL_LEVEL);
 
-  // Report the half once the block's last tile has retired
+  // Hold the registered writes while a clear takes the write port. Clears take all eight banks at
+  // once, so the whole write stage and the head wait together.
+  assign write_hold = |(bank_wen & bank_write_busy);
+
+  // Write a lane when no lower pending lane of its bank needs another word. The writing lanes of a
+  // bank then share the word of its lowest pending lane.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic blocked;
+      blocked = write_hold;
+      for (int lower = 0; lower < lane; lower++) begin
+        if (head_pending[lower] && head_place[lower][11:9] == head_place[lane][11:9]
+            && head_place[lower][8:5] != head_place[lane][8:5]) begin
+          blocked = 1'b1;
+        end
+      end
+      lane_write[lane] = head_pending[lane] && !blocked;
+    end
+  end
+
+  // Find the word of each bank
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_active[bank] = 1'b0;
+      bank_word[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_write[lane] && head_place[lane][11:9] == bank[2:0]) begin
+          bank_active[bank] = 1'b1;
+          bank_word[bank] = bank_word[bank] | head_place[lane][8:5];
+        end
+      end
+    end
+  end
+
+  // Register the writes by lane and spread them to the bank masks after the register
   always_ff @(posedge clk) begin
     if (rst) begin
-      full_valid <= 1'b0;
-    end else begin
-      full_valid <= head_done && head_end;
+      bank_wen <= '0;
+      write_lane <= '0;
+    end else if (!write_hold) begin
+      bank_wen <= bank_active;
+      write_lane <= lane_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_done && head_end) begin
+    if (!write_hold) begin
+      write_half <= head_half;
+      write_word <= bank_word;
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_bit[lane] <= {head_place[lane][11:9], head_place[lane][4:0]};
+      end
+    end
+  end
+
+  always_comb begin
+    bank_wmask = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (write_lane[lane]) begin
+        bank_wmask[write_bit[lane]] = 1'b1;
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_waddr[5*bank +: 5] = {write_half, write_word[bank]};
+    end
+  end
+
+  // Retire the head once every hit has gone to the write registers. A block end waits until the
+  // previous block end has been reported.
+  assign head_done = head_valid && (head_pending & ~lane_write) == '0 && !(head_end && full_wait);
+  assign head_load = !head_valid || head_done;
+  assign queue_pop = head_load && queue_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_pending <= '0;
+    end else if (head_load) begin
+      head_valid <= queue_count != '0;
+      head_pending <= queue_count != '0 ? queue_hit[read_ptr] : '0;
+    end else begin
+      head_pending <= head_pending & ~lane_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      head_place <= queue_place[read_ptr];
+      head_half <= queue_half[read_ptr];
+      head_end <= queue_end[read_ptr];
+    end
+  end
+
+  // Report the half once the writes of its last tile have left the registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full_wait <= 1'b0;
+      full_valid <= 1'b0;
+    end else begin
+      full_valid <= full_wait && !write_hold;
+      if (head_done && head_end) begin
+        full_wait <= 1'b1;
+      end else if (!write_hold) begin
+        full_wait <= 1'b0;
+      end
+    end
+  end
+
+  // Follow the head until a block end waits, which keeps head_done off these enables
+  always_ff @(posedge clk) begin
+    if (!full_wait) begin
       full_half <= head_half;
-      {full_bz, full_by, full_bx} <= head_position;
+      {full_bz, full_by, full_bx} <= half_position[head_half];
     end
   end
 
   // Never overfill the queue
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(fifo_push && fifo_count == COUNT_BITS'(FIFO_DEPTH)))
+      assert (!(in_store && queue_count == COUNT_BITS'(DEPTH)))
         else $error("hit_merge queue overflow");
     end
   end

@@ -110,11 +110,17 @@ module point_scan (
   place_t       beat_place [4];
   logic [191:0] beat_data;
   logic [23:0]  beat_keep;
-  logic         spare_valid;
-  logic [191:0] spare_data;
-  logic [23:0]  spare_keep;
-  logic         spare_last;
   logic         halves_ready;
+
+  // Two-entry output queue
+  logic [191:0] entry_data [2];
+  logic [23:0]  entry_keep [2];
+  logic         entry_last [2];
+  logic         write_slot;
+  logic         read_slot;
+  logic         entry_read;
+  logic [1:0]   entry_count;
+  logic         queue_full;
 
   // Add two thermometer counts that saturate at four
   function automatic logic [3:0] add_counts(input logic [3:0] low, input logic [3:0] high);
@@ -295,7 +301,7 @@ module point_scan (
     banks_left[pick_bank] = 1'b0;
   end
 
-  assign step = !spare_valid && !flush;
+  assign step = !queue_full && !flush;
   assign segment_load = step && (!segment_valid || segment_empty) && word_valid;
   assign word_release = segment_load && banks_left == '0;
 
@@ -416,7 +422,7 @@ module point_scan (
       beat_place[slot] = joined[slot];
     end
     if (flush) begin
-      beat_valid = !spare_valid;
+      beat_valid = !queue_full;
       beat_count = pack_count;
       beat_last = 1'b1;
       beat_half = pack_half;
@@ -434,7 +440,7 @@ module point_scan (
       pack_count <= '0;
       flush <= 1'b0;
     end else if (flush) begin
-      if (!spare_valid) begin
+      if (!queue_full) begin
         pack_count <= '0;
         flush <= 1'b0;
       end
@@ -471,37 +477,45 @@ module point_scan (
     end
   end
 
-  // Hold beats in an output register and a spare so ready stays off the scan logic
+  // Queue beats in two entries so that ready only steps the read side. The scan side writes on the
+  // registered count, and the port shows the entry under the read pointer.
+  assign queue_full = entry_count == 2'd2;
+  assign entry_read = m_axis_tvalid && m_axis_tready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      entry_count <= '0;
       m_axis_tvalid <= 1'b0;
-      spare_valid <= 1'b0;
       block_sent <= 1'b0;
     end else begin
-      if (!m_axis_tvalid || m_axis_tready) begin
-        m_axis_tvalid <= spare_valid || beat_valid;
-        spare_valid <= 1'b0;
-      end else if (beat_valid) begin
-        spare_valid <= 1'b1;
+      if (beat_valid) begin
+        write_slot <= !write_slot;
       end
-      block_sent <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+      if (entry_read) begin
+        read_slot <= !read_slot;
+      end
+      entry_count <= entry_count + 2'(beat_valid) - 2'(entry_read);
+      m_axis_tvalid <= entry_count + 2'(beat_valid) - 2'(entry_read) != 2'd0;
+      block_sent <= entry_read && m_axis_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!m_axis_tvalid || m_axis_tready) begin
-      m_axis_tdata <= spare_valid ? spare_data : beat_data;
-      m_axis_tkeep <= spare_valid ? spare_keep : beat_keep;
-      m_axis_tlast <= spare_valid ? spare_last : beat_last;
-    end else if (beat_valid) begin
-      spare_data <= beat_data;
-      spare_keep <= beat_keep;
-      spare_last <= beat_last;
+    if (beat_valid) begin
+      entry_data[write_slot] <= beat_data;
+      entry_keep[write_slot] <= beat_keep;
+      entry_last[write_slot] <= beat_last;
     end
   end
+
+  assign m_axis_tdata = entry_data[read_slot];
+  assign m_axis_tkeep = entry_keep[read_slot];
+  assign m_axis_tlast = entry_last[read_slot];
 
   assign idle = full_pending == '0 && !read_active && !scan_ren && !fetch_valid && !word_valid
                 && !segment_valid && !group_valid && pack_count == '0 && !flush
-                && !m_axis_tvalid && !spare_valid;
+                && entry_count == '0;
 
 endmodule

@@ -44,7 +44,7 @@ module triangle_setup (
   end
 
   // Credits bound the blocks in flight to the queue depth
-  assert property (@(posedge clk) disable iff (rst) !(sort_valid && occupancy == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sort_valid && occupancy == 3'(DEPTH)));
 
   // Word issue from the queue head
   logic       advance;

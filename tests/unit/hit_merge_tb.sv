@@ -1,10 +1,10 @@
 // Hit merge unit bench
 `timescale 1ns / 1ps
 
-module hit_merge_tb;
-
-  localparam int LANES = 16;
-  localparam int LANE_PIPE = 12;
+module hit_merge_tb #(
+  parameter int LANES = 16,
+  parameter int LANE_PIPE = 8
+);
 
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
@@ -133,10 +133,10 @@ module hit_merge_tb;
     tile.last = 1'b0;
     to_issue.push_back(tile);
     tile.hit = '0;
-    tile.hit[3] = 1'b1;
-    tile.hit[9] = 1'b1;
-    tile.voxel[12*3 +: 12] = {4'd0, 4'd0, 4'd0};
-    tile.voxel[12*9 +: 12] = {4'd0, 4'd8, 4'd0};
+    tile.hit[1] = 1'b1;
+    tile.hit[LANES-1] = 1'b1;
+    tile.voxel[12*1 +: 12] = {4'd0, 4'd0, 4'd0};
+    tile.voxel[12*(LANES-1) +: 12] = {4'd0, 4'd8, 4'd0};
     tile.last = 1'b1;
     block.bits[0][0][0] = 1'b1;
     block.bits[1][0][0] = 1'b1;

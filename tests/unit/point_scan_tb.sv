@@ -1,10 +1,10 @@
 // Point scan unit bench, with the hit merge and the bitmap in front
 `timescale 1ns / 1ps
 
-module point_scan_tb;
-
-  localparam int LANES = 16;
-  localparam int LANE_PIPE = 12;
+module point_scan_tb #(
+  parameter int LANES = 16,
+  parameter int LANE_PIPE = 8
+);
 
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
@@ -255,9 +255,12 @@ module point_scan_tb;
   initial begin
     forever begin
       @(negedge clk);
+      // End a long stall early once the phase is over, so it cannot run into the next one
       if (long_stalls && $urandom_range(0, 199) == 0) begin
+        int length;
+        length = $urandom_range(100, 300);
         m_axis_tready <= 1'b0;
-        repeat ($urandom_range(100, 300)) @(negedge clk);
+        for (int k = 0; k < length && long_stalls; k++) @(negedge clk);
       end
       m_axis_tready <= $urandom_range(0, 99) < ready_percent;
     end
