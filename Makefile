@@ -8,7 +8,7 @@ STAMPS := $(BUILD)/stamps
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/config.mk
 
-.PHONY: all synth floorplan place cts route final check model clean FORCE
+.PHONY: all synth floorplan place cts route final check check-flow ci equiv model clean FORCE
 all: place
 
 # RTL from design.json, unless RTL_FILES is given
@@ -151,6 +151,50 @@ CHECK_DEF ?= $(PLACE_DIR)/trisoup_recon.def
 
 check:
 	CHECK_DEF=$(CHECK_DEF) LEF_FILES="$(LEF_FILES)" $(LAYOUT_SHELL) $(PROJECT_DIR)/flow/check_floorplan.tcl
+
+# Routed design check
+# The router's markers and negative slack fail unless signoff/pending lists
+# them, under the keys that the sign-off run gives those items.
+PENDING := $(PROJECT_DIR)/signoff/pending
+
+check-flow: $(STAMPS)/final.done
+	CHECK_DEF=$(FINAL_DIR)/trisoup_recon.def LEF_FILES="$(LEF_FILES)" $(LAYOUT_SHELL) $(PROJECT_DIR)/flow/check_flow.tcl
+	@markers=$$(awk '/^router_markers/ {print $$2}' $(ROUTE_DIR)/route.rpt); \
+	  test -n "$$markers" || { echo "check_flow: FAIL no router marker count in $(ROUTE_DIR)/route.rpt"; exit 1; }; \
+	  if [ "$$markers" -gt 0 ] && ! grep -q '^trisoup_recon:routing' $(PENDING) 2>/dev/null; then \
+	    echo "check_flow: FAIL $$markers router markers, not listed in signoff/pending"; exit 1; fi; \
+	  echo "check_flow: router markers $$markers"
+	@awk '{print $$1, $$3, $$7}' $(FINAL_DIR)/timing.rpt | while read corner setup hold; do \
+	  test -n "$$hold" || { echo "check_flow: FAIL unreadable line in $(FINAL_DIR)/timing.rpt"; exit 1; }; \
+	  for kind in setup hold; do \
+	    value=$$( [ $$kind = setup ] && echo $$setup || echo $$hold ); \
+	    if awk "BEGIN {exit !($$value < 0)}" && ! grep -q "^trisoup_recon:slack:$$kind/func/$$corner" $(PENDING) 2>/dev/null; then \
+	      echo "check_flow: FAIL $$kind slack $$value ps at the $$corner corner, not listed in signoff/pending"; exit 1; fi; \
+	    echo "check_flow: $$kind slack $$value ps at the $$corner corner"; \
+	  done; \
+	done
+
+# Continuous integration
+# The function checks, the layout to the final database with its checks,
+# the equivalence of the last netlist and the early sign-off of the placed
+# design. The sign-off command exits non-zero on any failure that
+# signoff/pending does not list.
+SIGNOFF_CONFIG := signoff/trisoup_recon.toml
+
+ci:
+	@echo "ci: lock"
+	cd $(PROJECT_DIR) && signoff lock
+	@echo "ci: design, testbench and mutants"
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	@echo "ci: layout to the final database"
+	@$(MAKE) --no-print-directory final
+	@$(MAKE) --no-print-directory check
+	@$(MAKE) --no-print-directory check-flow
+	@echo "ci: equivalence of the routed netlist"
+	@$(MAKE) --no-print-directory equiv
+	@echo "ci: early sign-off of the placed design"
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/trisoup_recon.def --out $(BUILD)/signoff/early
+	@echo "ci: done"
 
 # Formal model
 # The model's rules are read only for its own goals, because its

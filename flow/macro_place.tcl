@@ -31,7 +31,9 @@ set record_right [expr {$record_x + [macro_width [lindex [macros_of fakeregfile_
 # Edge bank rows
 # Banks go in pairs: the left bank is mirrored so that both pin edges face
 # one shared channel. The channel is exactly two row halos wide, so it holds
-# wires and no cells, and needs no taps.
+# wires and no cells, and needs no taps. Pairs abut back to back, and the
+# first abuts the record buffer, because the bank width is no multiple of the
+# site and a snapped gap of 10 nm breaks the spacing rules of M1 to M4.
 set banks [macros_of fakeram7_256x32]
 set bank_width [macro_width [lindex $banks 0]]
 set bank_height [macro_height [lindex $banks 0]]
@@ -40,8 +42,8 @@ set half [expr {[llength $banks] / 2}]
 set pair_x {}
 set x $record_right
 for {set pair 0} {$pair < $half / 2} {incr pair} {
-  set left_x [snap_site $x]
-  set right_x [snap_site [expr {$left_x + $bank_width + $::pin_channel}]]
+  set left_x $x
+  set right_x [expr {$left_x + $bank_width + $::pin_channel}]
   lappend pair_x [list $left_x $right_x]
   set x [expr {$right_x + $bank_width}]
 }
