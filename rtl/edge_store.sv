@@ -267,13 +267,16 @@ module edge_store #(
     logic [7:0] return_vertex;
 
     assign resolved[bank]    = bypass_hit[bank] ? entry_data[bank] : return_word[bank];
-    assign entry_vertex      = entry_data[bank][8*block_byte[bank] +: 8];
-    assign return_vertex     = return_word[bank][8*block_byte[bank] +: 8];
+    assign entry_vertex      = entry_data[bank][{block_byte[bank], 3'd0} +: 8];
+    assign return_vertex     = return_word[bank][{block_byte[bank], 3'd0} +: 8];
     assign bank_vertex[bank] = bypass_hit[bank] ? entry_vertex : return_vertex;
 
-    always_comb begin
-      merged[bank] = resolved[bank];
-      merged[bank][8*block_byte[bank] +: 8] = block_merge_value[bank];
+    // Replace the new vertex's byte
+    // Each byte is selected by a constant index; a write through a variable
+    // part-select was read differently by the simulators and by synthesis.
+    for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_byte
+      assign merged[bank][8*byte_index +: 8] = (block_byte[bank] == byte_index) ?
+                                                block_merge_value[bank] : resolved[bank][8*byte_index +: 8];
     end
 
     assign commit_word[bank] = merge[bank] ? gather_word[bank] : entry_word[bank];

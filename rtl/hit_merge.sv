@@ -191,10 +191,11 @@ module hit_merge #(
   end
 
   always_comb begin
-    bank_wmask = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (write_lane[lane]) begin
-        bank_wmask[write_bit[lane]] = 1'b1;
+    // Decode each mask bit by a constant index, not by a variable bit write
+    for (int position = 0; position < 256; position++) begin
+      bank_wmask[position] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_wmask[position] = bank_wmask[position] || (write_lane[lane] && write_bit[lane] == 8'(position));
       end
     end
     for (int bank = 0; bank < 8; bank++) begin
