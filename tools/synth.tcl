@@ -44,8 +44,16 @@ read_sdc -read_dir /opt/signoff $sdc
 set_layout_estimate -figures {latency 0}
 
 # Build
+# The flat run keeps its inner stages as hints for the equivalence check, and
+# clears those of an older run, which would mislead it. The units run writes
+# into the same folder, so it keeps none.
 puts "synth: building"
-synthesize
+if {$mode eq "flat"} {
+  file delete -force $out_dir/stages
+  synthesize -stages $out_dir/stages
+} else {
+  synthesize
+}
 report_results
 if {$mode eq "units"} {
   report_cell_usage > $out_dir/cell_usage_by_module.txt
