@@ -1,0 +1,81 @@
+=============
+Table of runs
+=============
+
+Slack is at the slow corner unless marked, in ps; hold is the worst of both
+corners. Area counts cells and macros. Each decided run has a record of its
+own beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, LANES
+     - Die (um)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router markers
+     - Cells
+   * - 01
+     - first full RTL, 16
+     - none
+     - synthesis
+     - -331 (estimate)
+     -
+     -
+     -
+     -
+     - 113,814
+   * - 02
+     - pipelined, 6 to 16
+     - none
+     - synthesis
+     - -145 (estimate, 6 lanes)
+     -
+     -
+     -
+     -
+     - 82,620 at 6
+   * - 03
+     - first full RTL, 16
+     - 290 x 145
+     - placement
+     - -274.6
+     - -751,600
+     - -28.7
+     -
+     -
+     - 113,814
+   * - 04a
+     - pipelined, 6
+     - 290 x 145
+     - placement
+     - -51.0
+     - -3,108
+     - -29.2 (not repaired)
+     -
+     -
+     - 82,794
+   * - 04b
+     - pipelined, 6
+     - 310 x 155
+     - placement
+     - -31.7
+     - -52.1
+     - -29.2 (not repaired)
+     -
+     -
+     - 82,794
+   * - 05
+     - pipelined, 6
+     - 310 x 155
+     - GDS
+     - -53.8
+     - -7,783
+     - -2.6 (fast)
+     - 0, one tile at capacity
+     - 0
+     - 82,794
