@@ -10,3 +10,10 @@ LAYOUT_SHELL = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
 
 # Bound the skew of the clock tree, or the tree builder spends it on timing.
 LAYOUT_CTS_ARGS = -max_skew 30
+
+# Check the team's tools are installed
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "ci: synthesis, layout, simulation and equivalence tools found"
