@@ -8,6 +8,7 @@ STAMPS := $(BUILD)/stamps
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/config.mk
 
+.DEFAULT_GOAL := all
 .PHONY: all synth floorplan place cts route final check check-flow ci equiv model clean FORCE
 all: place
 
