@@ -74,7 +74,8 @@
       "+test=reset_main",
       "+test=reset_apb",
       "+test=reset_min",
-      "+test=apb"
+      "+test=apb",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

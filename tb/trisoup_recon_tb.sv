@@ -1037,6 +1037,24 @@ module trisoup_recon_tb;
     end
   endtask
 
+  // Try every address one bit away from a register
+  task automatic check_near_misses();
+    logic [11:0] address;
+    int count;
+    count = 0;
+    for (int r = 0; r <= 10; r++) begin
+      for (int b = 0; b < 12; b++) begin
+        address = 12'(4 * r) ^ (12'h1 << b);
+        if (address[1:0] == 2'b00 && address <= ADDR_BLOCKS)
+          continue;
+        apb_expect(address, 32'h0, '1, 1'b1);
+        apb_write(address, ~(32'h1 << b), 1'b1);
+        count++;
+      end
+    end
+    $display("%0d addresses next to registers answered with an error", count);
+  endtask
+
   // Check registers, errors and APPLY in flight
   task automatic test_apb();
     logic [11:0] read_only [5];
@@ -1096,6 +1114,7 @@ module trisoup_recon_tb;
       apb_write(unmapped[i], 32'h0000_0001, 1'b1);
       apb_expect(unmapped[i], 32'h0, '1, 1'b1);
     end
+    check_near_misses();
     apb_expect(ADDR_ORIGIN_X, 32'h0000_8000);
     apb_expect(ADDR_CTRL, 32'h0);
     apb_expect(ADDR_BLOCK_EDGE, 32'h2);
@@ -1215,6 +1234,13 @@ module trisoup_recon_tb;
       "far": begin
         ready_mode = 1;
         run_case("layer64_far");
+        ready_mode = 0;
+        run_case("far_rows", 16'h0000, 16'hff00, 16'h0010);
+      end
+      "random": begin
+        run_case("divide_e16");
+        offer_mode = 1;
+        run_case("angle_e8", 16'h0123, 16'h0456, 16'h0789);
       end
       "e16": test_e16();
       "degenerate": begin

@@ -312,6 +312,139 @@ def case_random_small(rng):
     return settings, encode(blocks, field, rng)
 
 
+def case_far_rows(rng):
+    # Every block on the far row and column carries all 12 vertices, so each
+    # far edge is written in one layer and gathered in the next, and the
+    # edges at by = 63 are read back from the banks a full layer later.
+    field = RandomField(rng)
+    light = RandomField(rng, probability=0.4)
+    blocks = []
+    for bz in range(3):
+        blocks += [(bx, 63, bz) for bx in range(64)]
+        blocks += [(63, by, bz) for by in range(63)]
+        blocks += [(bx, 62, bz) for bx in range(0, 63, 3)]
+
+    class Mixed(Field):
+        def value(self, key):
+            axis, x, y, z = key
+            if y >= 63 or x >= 63:
+                return field.value(key)
+            return light.value(key)
+
+    settings = model.Settings(0, 0x0040, 0x0080, 0x00c0, 64, 64)
+    return settings, encode(raster(blocks), Mixed(), rng)
+
+
+# Sensitive blocks
+
+def last_bit_flips(depth, divisor, size):
+    # Flip bit 1 of the remainder ahead of the last quotient bit, with and
+    # without the voxel size taken out of the dividend first.
+    for dividend, step in ((depth // size, divisor), (depth, divisor * size)):
+        remainder = dividend % (2 * step)
+        if dividend < 16 * step and (remainder >= step) != ((remainder ^ 2) >= step):
+            return True
+    return False
+
+
+def lane_sensitive(block, edge, lanes=6, lane=1):
+    size = model.SUB_UNITS // edge
+    count = 0
+    for triangle in block.triangles:
+        for index, (axis, i, j, voxel) in enumerate(model.ray_stream(triangle, edge)):
+            if voxel is None or index % lanes != lane:
+                continue
+            u = (axis + 1) % 3
+            v = (axis + 2) % 3
+            qu = size * i + size // 2
+            qv = size * j + size // 2
+            p = (triangle.p0, triangle.p1, triangle.p2)
+
+            def edge_function(a, b):
+                return (b[u] - a[u]) * (qv - a[v]) - (b[v] - a[v]) * (qu - a[u])
+
+            w = (edge_function(p[1], p[2]), edge_function(p[2], p[0]), edge_function(p[0], p[1]))
+            area = abs(sum(w))
+            depth = sum(abs(w[k]) * p[k][axis] for k in range(3))
+            if last_bit_flips(depth, area, size):
+                count += 1
+    return count
+
+
+def offset_angle(vertex, center, axis):
+    # Pseudo-angle with bit 6 of a non-negative u offset inverted
+    u = (axis + 1) % 3
+    v = (axis + 2) % 3
+    du = vertex[u] - center[u]
+    dv = vertex[v] - center[v]
+    size_u = (du ^ 64) if du >= 0 else -du
+    size_v = abs(dv)
+    s = size_u + size_v
+    if abs(du) + abs(dv) == 0:
+        return 0
+    if du > 0 and dv >= 0:
+        q, t = 0, size_v
+    elif du <= 0 and dv > 0:
+        q, t = 1, size_u
+    elif du < 0 and dv <= 0:
+        q, t = 2, size_v
+    else:
+        q, t = 3, size_u
+    return 256 * q + (256 * t) // s
+
+
+def angle_sensitive(record, edge):
+    good = model.covered_voxels(model.block_geometry(record, model.EdgeStore()), edge)
+    original = model.pseudo_angle
+    model.pseudo_angle = offset_angle
+    try:
+        changed = model.covered_voxels(model.block_geometry(record, model.EdgeStore()), edge)
+    finally:
+        model.pseudo_angle = original
+    return good != changed
+
+
+def random_record(rng, position, low, high):
+    count = rng.randint(low, high)
+    slots = [(0, 0)] * model.SLOTS
+    for s in rng.sample(range(model.SLOTS), count):
+        slots[s] = (1, rng.randint(0, 255))
+    return model.make_record(*position, slots, rng.randint(-40, 40))
+
+
+def case_divide_e16(rng):
+    # Keep random blocks with many rays whose last quotient bit sits on the edge
+    records = []
+    positions = iter(isolated_positions(1024, bz=3))
+    tried = 0
+    while len(records) < 24 and tried < 8000:
+        tried += 1
+        record = random_record(rng, (0, 0, 0), 3, 4)
+        block = model.block_geometry(record, model.EdgeStore())
+        if lane_sensitive(block, 16) >= 1:
+            parsed = model.parse_record(record)
+            records.append(model.make_record(*next(positions), parsed.slots, parsed.residual))
+    print(f"  divide_e16: {len(records)} blocks kept of {tried}")
+    settings = model.Settings(2, 0x0100, 0x0200, 0x0300, 64, 64)
+    return settings, records
+
+
+def case_angle_e8(rng):
+    # Keep random blocks whose fan changes when a vertex offset is off by 64
+    records = []
+    positions = iter(isolated_positions(1024, bz=5))
+    tried = 0
+    while len(records) < 60 and tried < 3000:
+        tried += 1
+        record = random_record(rng, (0, 0, 0), 5, 9)
+        if angle_sensitive(record, 8):
+            parsed = model.parse_record(record)
+            records.append(model.make_record(*next(positions), parsed.slots, parsed.residual))
+    print(f"  angle_e8: {len(records)} blocks kept of {tried}")
+    settings = model.Settings(1, 0x0f00, 0x0e00, 0x0d00, 64, 64)
+    return settings, records
+
+
 CASES = {
     "workload_e8": case_workload_e8,
     "frontend_e4": case_frontend_e4,
@@ -322,6 +455,9 @@ CASES = {
     "same_bank": case_same_bank,
     "random_small": case_random_small,
     "frontend_e4_sparse": case_frontend_e4_sparse,
+    "far_rows": case_far_rows,
+    "divide_e16": case_divide_e16,
+    "angle_e8": case_angle_e8,
 }
 
 
