@@ -74,12 +74,13 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Global route
-# Repair at global route is left out while the clock is missed by far,
-# because its incremental reroute stopped the detailed router (DRT-9419).
+# Repair setup and hold again on global-route parasitics. It was left out
+# while the clock was missed by far, because its incremental reroute then
+# stopped the detailed router (DRT-9419); within 60 ps it routes cleanly.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed route
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
