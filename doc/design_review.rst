@@ -1,0 +1,138 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case found in the plan, its severity,
+the fix taken into the specification, and the test or run that covers it.
+A second reading of the plan added rows 9 to 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Blocks (0,0,0) then (8,0,0), each with 12 new vertices in the same
+       banks but other words. One write port has too few commit slots before
+       the next merge, and an entry that stays full blocks the next block:
+       the write buffer deadlocks or misses one block per 12 cycles.
+     - high
+     - Entries are empty, pending or committed, and a committed entry is
+       only a bypass copy. The port commits in every cycle, the gather cycle
+       included (that bank is read one cycle later, so every gather takes
+       5 cycles). One gather is in flight. See row 10 for the G1 rule.
+     - Murphi model of the gather and write pipeline (``make model``);
+       testbench case ``same_bank``; edge-store unit test of the interval.
+   * - 2
+     - After power-up or a shift the bitmap banks hold unknown or random
+       bits, and a reset in mid-traffic leaves partial hits, which the first
+       scan emits as points.
+     - high
+     - After every release of ``rst_n`` all 32 words of the eight banks are
+       cleared (32 cycles), and records wait for it.
+     - Testbench run ``reset_main``; four-state reset simulation; gate-level
+       runs from random start states.
+   * - 3
+     - Edge-8 blocks back to back with ``m_axis_tready`` low for 100 cycles:
+       the array starts writing a half that is still being scanned.
+     - high
+     - A free flag per half, set when the clear of its last word is issued;
+       the array waits at a block start until its half is free.
+     - Testbench run ``backpressure``.
+   * - 4
+     - Block edge set to 8, then ``rst_n`` alone: the clk-side copy returns
+       to its reset value and nothing resends it. Without a copy, an APB
+       reset alone changes a setting in mid-block.
+     - high
+     - A clk-side copy, reloaded from the APB side after every ``rst_n``;
+       ``s_axis_tready`` stays low until it is valid. An APB reset alone
+       sends nothing.
+     - Testbench runs ``reset_main``, ``reset_apb`` and ``reset_min``.
+   * - 5
+     - A clock gate whose enable resets to 0 keeps its registers at their
+       power-up value, and with no clock the port handshakes are unknown
+       during reset.
+     - high
+     - Every clock gate is open while the reset is asserted; the port
+       handshakes are registers reset with the logic behind them.
+     - Four-state reset simulation; testbench run ``reset_min``.
+   * - 6
+     - Tiles of one axis of one triangle take 108 cycles instead of 96 at
+       12 lanes.
+     - medium
+     - A tile runs across the axes of a triangle, so an edge-8 block of six
+       triangles takes 1,152 / ``LANES`` cycles for every allowed value.
+     - Workload figure ``edge8_ray_cycles`` against the goal.
+   * - 7
+     - The far-edge store as first planned (514 vertices with hold muxes)
+       and hold repair on about 2,800 macro inputs exceed the edge store's
+       cell budget in the crowded middle band.
+     - medium
+     - Far z-edges live for one block only, so 256 far x- and y-edges and a
+       few z-edges are kept, written through clock gates.
+     - First synthesis count by unit; placed congestion map.
+   * - 8
+     - Eight bitmap banks of 16.8 um stacked in one column leave about
+       1 um per gap in a die at most 145 um high.
+     - medium
+     - Two columns of four banks, pins facing the lanes.
+     - Floorplan checker (macro halos and orientations).
+   * - 9
+     - Block N writes half 0 and one of its last hits waits in a bank
+       queue while block N+1 starts in half 1. The scan reads and clears
+       the word before the queued hit lands, so a voxel is lost from block N
+       and a stale bit comes out with block N+2.
+     - high
+     - A half is handed to the scan only when the tile that ends its block
+       has left the hit queue in all eight banks, so every hit of the block
+       has been written.
+     - Hit-merge unit testbench with a held bank queue (it fails when the
+       half is reported full before the queued write); testbench run
+       ``workload``.
+   * - 10
+     - Blocks (0,0,0), (8,0,0), (16,0,0) with 12 new vertices each: with a
+       rule that waits at G1 for every pending entry of another word, the
+       interval is 15 cycles and the gather 8.
+     - high
+     - A block leaves G1 when at most four entries are pending after that
+       cycle's commit and merge. The port commits one in each of its
+       cycles G2 to G5, so all of them are written before its merge, and a
+       merge may replace an entry in the cycle it is committed.
+     - Murphi model; edge-store unit test of the G1-to-G1 interval;
+       testbench case ``same_bank`` and figure ``block_interval_cycles``.
+   * - 11
+     - ``rst_n`` falling a few picoseconds before a ``clk`` edge forces
+       ``s_axis_tready`` low through logic after its register, inside the
+       running decoder's setup window. The same holds for
+       ``m_axis_tvalid`` and ``apb_pready``.
+     - high
+     - Each reset is synchronized on assertion as well as release. The
+       ports are registers that close on the same edge as the logic behind
+       them enters reset.
+     - Crossing check of the sign-off run (reset scheme); testbench run
+       ``reset_main`` (port changes only at clock edges).
+   * - 12
+     - A record with no vertex, or with triangles too small to cover any
+       voxel centre, produces no triangle word or no set bit, so no
+       ``m_axis_tlast`` is sent and a point writer that counts blocks waits.
+     - medium
+     - Exactly one ``m_axis_tlast`` per accepted record. An empty block
+       passes through the triangle buffer as one marker word and ends as a
+       single beat with ``m_axis_tkeep`` all zero.
+     - Testbench run ``degenerate``.
+   * - 13
+     - ``rst_n`` falls while the APB side still holds an acknowledge high.
+       After a short reset the clk side raises a new request, sees the old
+       acknowledge and takes settings at their reset values.
+     - high
+     - Both handshakes use four phases in which the requester waits for
+       the acknowledge to be low and the acknowledging side takes data only
+       on a request that it sees high, so no stale acknowledge is taken
+       whatever the reset length.
+     - Testbench run ``reset_min`` (resets at minimum length in each cycle
+       of a transfer).
