@@ -385,6 +385,26 @@ module trisoup_recon_tb;
     end
   endfunction
 
+  // Check the handshake outputs change only at their clock's rising edge
+  // An output forced by a reset pin through logic would change between
+  // edges, inside a running neighbour's setup window.
+  realtime clk_rise = 0.0;
+  realtime pclk_rise = 0.0;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  always @(posedge apb_pclk)
+    pclk_rise = $realtime;
+
+  always @(s_axis_tready or m_axis_tvalid)
+    if ($realtime > 0.0 && $realtime != clk_rise)
+      fail($sformatf("s_axis_tready or m_axis_tvalid changed %0.3f ns after a clk edge", $realtime - clk_rise));
+
+  always @(apb_pready)
+    if ($realtime > 0.0 && $realtime != pclk_rise && $realtime != clk_rise)
+      fail($sformatf("apb_pready changed %0.3f ns after an apb_pclk edge", $realtime - pclk_rise));
+
   // Watch both streams
   always @(posedge clk) begin
     cycle++;
