@@ -292,6 +292,15 @@ proc reaches_port {net port_name} {
 }
 
 # Check the scan chains
+proc excluded_end {name} {
+  foreach pattern $::env(SCAN_END_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set chain_count $::env(SCAN_CHAINS)
 set scan_flops 0
 foreach instance [$block getInsts] {
@@ -335,8 +344,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {$last eq "" || [[$last findITerm QN] getNet] eq "NULL" || ![reaches_port [[$last findITerm QN] getNet] "scan_out\[$chain\]"]} {
     fail "chain $chain does not reach scan_out\[$chain\]"
-  } elseif {[string match $::env(SCAN_END_EXCLUDE) [$last getName]]} {
-    fail "chain $chain ends on synchronizer stage [$last getName]"
+  } elseif {[excluded_end [$last getName]]} {
+    fail "chain $chain ends on [$last getName], which no chain may end on"
   }
   lappend lengths $length
 }

@@ -26,11 +26,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains [lmap entry [lsort -integer -index 1 [lrange $by_x $first $last]] {lindex $entry 2}]
 }
 
-# Keep synchronizer first stages off the chain ends
+# Keep synchronizer stages and the control domain off the chain ends
 # A first stage that ends a chain would feed the scan output straight from a
-# metastable flop.
+# metastable flop, and a flop of the APB domain would make the scan output,
+# which is timed on clk, a crossing in functional mode.
 proc is_first_stage {instance} {
-  string match $::env(SCAN_END_EXCLUDE) [$instance getName]
+  foreach pattern $::env(SCAN_END_EXCLUDE) {
+    if {[string match $pattern [$instance getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc output_net {instance} {

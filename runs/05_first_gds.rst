@@ -54,9 +54,8 @@ against it::
 
 Synthesis was also tried aiming at 92% of the period. It then reported the
 clock out of reach and relaxed every path, and placement came to -135.9 ps,
-so that setting was dropped. The fix taken is in the RTL: each division
-step forms its three candidate remainders in parallel and selects by their
-signs.
+so that setting was dropped. The next runs repaired timing at global route
+(run 06).
 
 Not checked in this run: the sign-off command's timing, power, IR drop, DRC
 and LVS; the fast-corner hold miss of 2.6 ps is left to the last repair.

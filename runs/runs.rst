@@ -79,3 +79,33 @@ own beside this table.
      - 0, one tile at capacity
      - 0
      - 82,794
+   * - 06a
+     - six lanes
+     - 310 x 155
+     - GDS
+     - -36.4
+     - -6,040
+     - -1.7 (fast)
+     - 0
+     - 0
+     - 84,066
+   * - 06b
+     - six lanes
+     - 310 x 155
+     - GDS
+     - -19.7
+     - -3,263
+     - 6.4 (fast)
+     - 0
+     - 0
+     - 84,066
+   * - 06c
+     - six lanes
+     - 310 x 155
+     - GDS
+     - +16.3
+     - 0
+     - 2.9 (fast)
+     - 0
+     - 0
+     - 84,066

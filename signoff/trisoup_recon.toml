@@ -63,13 +63,6 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Resets in shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets inactive in shift, so the reset pins reach only the synchronizer stages"
-
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -119,6 +112,19 @@ reason = "status acknowledge, a level held until the request is seen low"
 scheme = "qualified"
 from = ["u_control.status_hold*"]
 reason = "loaded as the status acknowledge rises and stable while it is high; the APB side captures it only after the synchronized acknowledge"
+
+# Inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "s_axis_tdata[240]", "s_axis_tdata[241]", "s_axis_tdata[242]", "s_axis_tdata[243]", "s_axis_tdata[244]", "s_axis_tdata[245]", "s_axis_tdata[246]", "s_axis_tdata[247]", "s_axis_tdata[248]", "s_axis_tdata[249]", "s_axis_tdata[250]", "s_axis_tdata[251]", "s_axis_tdata[252]", "s_axis_tdata[253]", "s_axis_tdata[254]", "s_axis_tdata[255]"]
+reason = "no register holds more than 16 bits, and the record buffer stores the acceptance time over the record's reserved bits 255:240"
+
+# Scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
 
 # Built views
 [files]
