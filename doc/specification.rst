@@ -509,6 +509,7 @@ Power
 The grid has M1 and M2 rails on every row, M5 straps at a 2.16 um pitch over
 rows and macros (which take the macros' M4 supply pins), and a mesh of 1.6 um
 straps on M8 and M9 at a 19.2 um pitch. The chip feeds each rail through
-bumps on a 57.6 um grid, every third M9 strap of the rail, and IR drop is
-computed with those bumps as the sources. The specification's limit is 2%
+bumps on a 57.6 um grid, on every third M9 strap of the rail: ``VDD`` at
+x = 9.08 + 57.6 i um and ``VSS`` at x = 25.08 + 57.6 i um, both at
+y = 19.2 + 57.6 j um. IR drop is computed with those bumps as the sources. The specification's limit is 2%
 per rail, with the macro power of the limits at one read per cycle.

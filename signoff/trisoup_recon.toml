@@ -113,6 +113,11 @@ scheme = "qualified"
 from = ["u_control.status_hold*"]
 reason = "loaded as the status acknowledge rises and stable while it is high; the APB side captures it only after the synchronized acknowledge"
 
+# Bumps of the chip, on every third M9 strap of each rail, 57.6 um apart
+[power]
+sources.VDD = [["M9", 9.08, 19.2], ["M9", 9.08, 76.8], ["M9", 9.08, 134.4], ["M9", 66.68, 19.2], ["M9", 66.68, 76.8], ["M9", 66.68, 134.4], ["M9", 124.28, 19.2], ["M9", 124.28, 76.8], ["M9", 124.28, 134.4], ["M9", 181.88, 19.2], ["M9", 181.88, 76.8], ["M9", 181.88, 134.4], ["M9", 239.48, 19.2], ["M9", 239.48, 76.8], ["M9", 239.48, 134.4], ["M9", 297.08, 19.2], ["M9", 297.08, 76.8], ["M9", 297.08, 134.4]]
+sources.VSS = [["M9", 25.08, 19.2], ["M9", 25.08, 76.8], ["M9", 25.08, 134.4], ["M9", 82.68, 19.2], ["M9", 82.68, 76.8], ["M9", 82.68, 134.4], ["M9", 140.28, 19.2], ["M9", 140.28, 76.8], ["M9", 140.28, 134.4], ["M9", 197.88, 19.2], ["M9", 197.88, 76.8], ["M9", 197.88, 134.4], ["M9", 255.48, 19.2], ["M9", 255.48, 76.8], ["M9", 255.48, 134.4]]
+
 # Inputs that the function does not read
 [[allow]]
 what = "unread_input"
