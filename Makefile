@@ -179,14 +179,15 @@ check-flow: $(STAMPS)/final.done
 # The function checks, the layout to the final database with its checks,
 # the equivalence of the last netlist and the early sign-off of the placed
 # design. The sign-off command exits non-zero on any failure that
-# signoff/pending does not list.
+# signoff/pending does not list. It runs without the flow's SCAN_EN_FREE, so
+# that it reads the constraints as sign-off does.
 SIGNOFF_CONFIG := signoff/trisoup_recon.toml
 
 ci:
 	@echo "ci: lock"
 	cd $(PROJECT_DIR) && signoff lock
 	@echo "ci: design, testbench and mutants"
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 	@echo "ci: layout to the final database"
 	@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory check
@@ -194,7 +195,7 @@ ci:
 	@echo "ci: equivalence of the routed netlist"
 	@$(MAKE) --no-print-directory equiv
 	@echo "ci: early sign-off of the placed design"
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/trisoup_recon.def --out $(BUILD)/signoff/early
+	cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/trisoup_recon.def --out $(BUILD)/signoff/early
 	@echo "ci: done"
 
 # Equivalence of the last netlist
