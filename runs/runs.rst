@@ -109,3 +109,13 @@ own beside this table.
      - 0
      - 0
      - 84,066
+   * - 08
+     - six lanes, CI
+     - 310 x 155
+     - GDS
+     - +24.6
+     - 0
+     - 7.1 (fast)
+     - 0
+     - 0
+     - 84,066

@@ -131,6 +131,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
 
+# Registers that synthesis recodes
+[[retimed]]
+registers = ["u_block_assembly.*"]
+reason = "synthesis re-encodes the dominant-axis and angle registers of the assembly; the project's equivalence check proves the routed netlist equal to the RTL"
+
 # Built views
 [files]
 synth = "build/synth/trisoup_recon.v"
