@@ -76,3 +76,16 @@ max = 1152
 [[goal]]
 figure = "bench_record_to_triangles_cycles"
 max = 42
+
+# outline fixed at RTL freeze: 309.42 x 154.71 um for 62% utilization; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 47870.4
+
+[[goal]]
+figure = "die_width_um"
+max = 309.42
+
+[[goal]]
+figure = "die_height_um"
+max = 154.71
