@@ -269,6 +269,42 @@ triangles, because ``LANES`` divides 48. An edge-8 block of six triangles
 takes ``1152 / LANES`` cycles (192 at six lanes), with no bubble between
 tiles, triangles or blocks.
 
+The ray array needs 96 cycles for an edge-4 block of 12 triangles at six
+lanes, so in a long stream of such blocks the credits set the rate and hide
+the front end's. The testbench (run ``frontend``) therefore times the front
+end in four bursts, each offered at full rate into a drained pipeline. A
+burst is 24 blocks without triangles (``frontend_e4_sparse``), then eight
+blocks with 12 new vertices (``frontend_e4``), then 72 more blocks without
+triangles. The first 24 fill the record buffer. A full record buffer accepts
+a record exactly one cycle after each take at G1, and that take is of the
+record 64 places earlier in the stream, so the record port shows when each
+block left G1. The triangle buffer holds six blocks of 12 triangles, one in
+the bank being read and five in the other, and the four credits let four
+more blocks past G1. Ten blocks from the first one with 12 new vertices
+therefore leave G1 before a credit can hold the front end, and the eight
+timed intervals end at the ninth.
+
+The testbench fails when an interval that starts at a block with 12 new
+vertices is longer than 12 cycles. It also fails when one is shorter. The
+write port cannot commit 12 vertices in less, so a shorter interval shows
+either a fault in the rule at G1 or a measurement of the wrong takes.
+
+==================================  ========  =============================================
+Figure                              Measured  Taken over
+==================================  ========  =============================================
+``block_interval_cycles``           12        worst of the 32 intervals, every one
+                                              12 cycles
+``block_interval_mean_cycles``      12.00     mean of the same 32 intervals
+``empty_block_interval_cycles``     5.87      the last 200 of 300 blocks with two new
+                                              vertices and no triangle, offered at full
+                                              rate (run ``workload``)
+==================================  ========  =============================================
+
+The figures come from ``signoff run --only bench`` at commit 43795da with
+the burst measurement added to the testbench. The stream of blocks without
+triangles is also held by the credits at times, so its figure is the rate of
+the whole pipeline for empty blocks, not the front end's 4 cycles.
+
 Edge store
 ----------
 

@@ -153,6 +153,7 @@ module trisoup_recon_tb;
   logic [216:0] case_beats [CASE_SLOTS][MAX_BEATS];
   int case_block_first [CASE_SLOTS][MAX_RECORDS + 1];
   int case_vertices [CASE_SLOTS][MAX_RECORDS];
+  int case_new_vertices [CASE_SLOTS][MAX_RECORDS];
   string case_name [CASE_SLOTS];
   settings_t case_settings [CASE_SLOTS];
   int case_record_count [CASE_SLOTS];
@@ -191,15 +192,20 @@ module trisoup_recon_tb;
     // Copy records and count vertices
     for (int r = 0; r < case_record_count[slot]; r++) begin
       int present;
+      int fresh;
       case_records[slot][r] = record_file[r];
       present = 0;
+      fresh = 0;
       for (int s = 0; s < 12; s++) begin
         logic [1:0] kind;
         kind = record_file[r][24 + 10 * s +: 2];
         if (kind == 2'd1 || kind == 2'd2)
           present++;
+        if (kind == 2'd1)
+          fresh++;
       end
       case_vertices[slot][r] = present;
+      case_new_vertices[slot][r] = fresh;
     end
 
     // Split beats into blocks
@@ -222,6 +228,8 @@ module trisoup_recon_tb;
   record_ref_t send_queue [$];
   block_t expected_queue [$];
   longint accept_log [$];
+  bit held_log [$];
+  bit record_held = 1'b0;
   longint tlast_log [$];
   longint cycle = 0;
   int reset_edges = 0;
@@ -331,6 +339,7 @@ module trisoup_recon_tb;
       range_error_expected = 1'b1;
     expected_queue.push_back(entry);
     accept_log.push_back(cycle);
+    held_log.push_back(record_held);
     accepted_since_reset++;
     last_progress_cycle = cycle;
   endfunction
@@ -428,6 +437,7 @@ module trisoup_recon_tb;
       range_error_expected = 1'b0;
       stall_pending = 1'b0;
       input_fired = 1'b0;
+      record_held = 1'b0;
     end
     if (reset_edges >= 4) begin
       reset_acted = 1'b1;
@@ -449,6 +459,7 @@ module trisoup_recon_tb;
         accept_record();
         input_fired = 1'b1;
       end
+      record_held = s_axis_tvalid && s_axis_tready === 1'b0;
 
       // Check the point port protocol
       if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
@@ -794,12 +805,99 @@ module trisoup_recon_tb;
       lanes = 1;
   endtask
 
+  // Time the front end on blocks with 12 new vertices
+  // The record buffer hides the edge store's takes while it has room. Once it
+  // is full, a record is accepted exactly one cycle after each take, and that
+  // take is of the record RECORD_DEPTH places earlier in the stream. Each burst
+  // therefore opens with empty blocks that fill the buffer, and it is short
+  // enough that the triangle buffer and the credits never hold the front end.
+  localparam int RECORD_DEPTH = 64;
+  localparam int INTERVAL_LIMIT = 12;
+  localparam int BURSTS = 4;
+  localparam int BURST_BLOCKS = 8;
+  localparam int LEAD_RECORDS = 24;
+  localparam int TAIL_RECORDS = RECORD_DEPTH + 8;
+
+  task automatic measure_front_end();
+    int dense [$];
+    int filler;
+    int block;
+    int taken;
+    int count;
+    int worst;
+    longint total;
+    longint gap;
+    string line;
+
+    load_case(0, "frontend_e4");
+    load_case(1, "frontend_e4_sparse");
+    for (int r = 0; r < case_record_count[0]; r++)
+      if (case_new_vertices[0][r] == 12)
+        dense.push_back(r);
+    if (dense.size() < BURSTS * BURST_BLOCKS) begin
+      fail($sformatf("frontend_e4 holds %0d blocks with 12 new vertices, %0d needed", dense.size(),
+                     BURSTS * BURST_BLOCKS));
+      return;
+    end
+    apply_settings(case_settings[0]);
+
+    filler = 0;
+    count = 0;
+    worst = 0;
+    total = 0;
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      // Offer one burst into the drained pipeline
+      accept_log.delete();
+      held_log.delete();
+      for (int r = 0; r < LEAD_RECORDS; r++)
+        send_records(1, (filler++) % case_record_count[1], 1);
+      for (int r = 0; r < BURST_BLOCKS; r++)
+        send_records(0, dense[burst * BURST_BLOCKS + r], 1);
+      for (int r = 0; r < TAIL_RECORDS; r++)
+        send_records(1, (filler++) % case_record_count[1], 1);
+      wait_drained($sformatf("front-end burst %0d", burst));
+
+      // Take the intervals that begin at a dense block
+      line = "";
+      for (int r = 0; r < BURST_BLOCKS; r++) begin
+        block = dense[burst * BURST_BLOCKS + r];
+        taken = LEAD_RECORDS + r + RECORD_DEPTH;
+        if (taken + 1 >= accept_log.size() || !held_log[taken] || !held_log[taken + 1]) begin
+          fail($sformatf("front-end burst %0d: the take of block %0d of frontend_e4 did not show at the record port",
+                         burst, block));
+          continue;
+        end
+        gap = accept_log[taken + 1] - accept_log[taken];
+        line = {line, $sformatf(" %0d", gap)};
+        count++;
+        total += gap;
+        if (gap > longint'(worst))
+          worst = int'(gap);
+        if (gap > longint'(INTERVAL_LIMIT))
+          fail($sformatf("front-end burst %0d: the next block left G1 %0d cycles after block %0d of frontend_e4, limit %0d",
+                         burst, gap, block, INTERVAL_LIMIT));
+        // A shorter interval would leave pending entries behind, or means that the wrong takes were timed.
+        if (gap < 12)
+          fail($sformatf("front-end burst %0d: the next block left G1 %0d cycles after block %0d of frontend_e4, before its 12 vertices could be committed",
+                         burst, gap, block));
+      end
+      $display("front-end burst %0d: G1 intervals after blocks with 12 new vertices:%s", burst, line);
+    end
+    check_counters("front-end bursts");
+
+    if (count != BURSTS * BURST_BLOCKS)
+      fail($sformatf("%0d of %0d front-end intervals measured", count, BURSTS * BURST_BLOCKS));
+    if (count > 0) begin
+      $display("FIGURE block_interval_cycles %0d", worst);
+      $display("FIGURE block_interval_mean_cycles %0.2f", real'(total) / real'(count));
+    end
+  endtask
+
   // Measure the sustained workload
   task automatic test_workload();
     int twelve;
     int start;
     int last;
-    int per_block;
     logic [31:0] data;
     real interval;
 
@@ -826,24 +924,17 @@ module trisoup_recon_tb;
     if (data[15:0] == 0)
       fail("LATENCY reads 0 after a block with 12 vertices");
 
-    // Measure the front-end interval
-    // Take blocks without triangles where the array cannot absorb three
-    // triangles a block in 12 cycles, so that the array never sets the rate.
-    load_case(1, "frontend_e4_light");
-    per_block = case_triangles[1] * 48 / lanes / case_record_count[1];
-    if (case_triangles[1] * 48 > 12 * lanes * case_record_count[1]) begin
-      $display("note: at %0d lanes the array cannot absorb frontend_e4_light (%0d ray cycles a block), so the interval is taken on frontend_e4_sparse",
-               lanes, per_block);
-      load_case(1, "frontend_e4_sparse");
-    end
+    // Measure the rate of blocks without triangles
+    load_case(1, "frontend_e4_sparse");
     apply_settings(case_settings[1]);
     accept_log.delete();
+    held_log.delete();
     run_records(1, 0, case_record_count[1]);
     check_counters("front-end stream");
     start = case_record_count[1] > 150 ? 100 : case_record_count[1] / 3;
     last = accept_log.size() - 1;
     interval = real'(accept_log[last] - accept_log[start]) / real'(last - start);
-    $display("FIGURE block_interval_cycles %0.2f", interval);
+    $display("FIGURE empty_block_interval_cycles %0.2f", interval);
 
     // Measure ray throughput on edge-8 hexagons
     load_case(0, "workload_e8");
@@ -1269,6 +1360,7 @@ module trisoup_recon_tb;
         run_case("same_bank", 16'hfffc, 16'h0000, 16'h0004);
       end
       "frontend": begin
+        measure_front_end();
         offer_mode = 1;
         run_case("frontend_e4", 16'h1234, 16'hfff0, 16'h8001);
         ready_mode = 1;
