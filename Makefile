@@ -75,7 +75,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # Placement
 PLACE_DIR := $(BUILD)/place
-PLACE_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl place_report.tcl save_images.tcl)
+PLACE_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl place_report.tcl stage_timing.tcl save_images.tcl)
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.done FORCE
 	$(call content_stamp,$(PLACE_INPUTS) $(RESULTS)/2_floorplan.odb)
@@ -113,10 +113,22 @@ ROUTE_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,global_route.tc
 $(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
 	$(call content_stamp,$(ROUTE_INPUTS) $(RESULTS)/4_cts.odb)
 
+# Stop on overflow after global route
+# Detailed routing starts only from a global route without overflow, unless
+# the own key global_route_overflow stands in signoff/pending.
+define check_overflow
+@edges=$$(awk '/^overflow_edges/ {sum += $$3; count++} END {if (count == 4) print sum}' $(ROUTE_DIR)/global_route.rpt); \
+  test -n "$$edges" || { echo "check_flow: FAIL no overflow count for each global route in $(ROUTE_DIR)/global_route.rpt"; exit 1; }; \
+  if [ "$$edges" -gt 0 ] && ! grep -q '^global_route_overflow' $(PENDING) 2>/dev/null; then \
+    echo "check_flow: FAIL $$edges overflowing gcell edges after global route, not listed in signoff/pending"; exit 1; fi; \
+  echo "check_flow: global route overflow $$edges gcell edges"
+endef
+
 $(STAMPS)/route.done: $(STAMPS)/route.sha
 	@echo "route: global route"
 	$(ORFS) ROUTE_OUT=$(ROUTE_DIR) do-5_1_grt
 	@cat $(ROUTE_DIR)/global_route.rpt
+	$(check_overflow)
 	@echo "route: detailed route"
 	$(ORFS) ROUTE_OUT=$(ROUTE_DIR) do-5_2_route
 	@cat $(ROUTE_DIR)/route.rpt
@@ -156,11 +168,13 @@ check:
 
 # Routed design check
 # The router's markers and negative slack fail unless signoff/pending lists
-# them, under the keys that the sign-off run gives those items.
+# them, under the keys that the sign-off run gives those items. Overflow
+# after global route fails unless the own key global_route_overflow is listed.
 PENDING := $(PROJECT_DIR)/signoff/pending
 
 check-flow: $(STAMPS)/final.done
 	CHECK_DEF=$(FINAL_DIR)/trisoup_recon.def LEF_FILES="$(LEF_FILES)" $(LAYOUT_SHELL) $(PROJECT_DIR)/flow/check_flow.tcl
+	$(check_overflow)
 	@markers=$$(awk '/^router_markers/ {print $$2}' $(ROUTE_DIR)/route.rpt); \
 	  test -n "$$markers" || { echo "check_flow: FAIL no router marker count in $(ROUTE_DIR)/route.rpt"; exit 1; }; \
 	  if [ "$$markers" -gt 0 ] && ! grep -q '^trisoup_recon:routing' $(PENDING) 2>/dev/null; then \

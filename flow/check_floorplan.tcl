@@ -247,7 +247,7 @@ foreach bterm [lsort -dictionary -index 1 [lmap term [$block getBTerms] {list $t
 
   # Follow bit order within each bus
   if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
-    if {[dict exists $last_position $bus] && $position < [dict get $last_position $bus] && !($bus eq "m_axis_tdata" && $bit == 96) && !($bus eq "m_axis_tkeep" && $bit == 12)} {
+    if {[dict exists $last_position $bus] && $position < [dict get $last_position $bus]} {
       fail "port $name is out of bit order"
     }
     dict set last_position $bus $position
@@ -259,6 +259,58 @@ if {abs([lindex $clock_place 1] - $middle) > 2 * $dbu} {
   fail "clk is [format %.1f [um [expr {[lindex $clock_place 1] - $middle}]]] um from the middle of the south edge"
 }
 pass "port sides, layers and bit order checked"
+
+# Check that the point port is one group facing its output registers
+set section point_port
+set point_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match m_axis_* [$bterm getName]] && [pin_place $bterm] ne ""} {
+    lappend point_pins [list [lindex [pin_place $bterm] 2] [$bterm getName]]
+  }
+}
+set point_pins [lsort -integer -index 0 $point_pins]
+set largest_gap 0
+for {set index 1} {$index < [llength $point_pins]} {incr index} {
+  set gap [expr {[lindex $point_pins $index 0] - [lindex $point_pins [expr {$index - 1}] 0]}]
+  if {$gap > $largest_gap} {
+    set largest_gap $gap
+  }
+}
+set group_limit [expr {round($::env(FLOOR_PORT_GROUP_GAP) * $dbu)}]
+if {[llength $point_pins] < 219} {
+  fail "only [llength $point_pins] of 219 point port pins are placed"
+} elseif {$largest_gap > $group_limit} {
+  fail "the point port has a gap of [format %.2f [um $largest_gap]] um between its pins"
+}
+
+# Find the registers that drive the point port
+set output_registers {}
+foreach instance [$block getInsts] {
+  if {[string match {u_point_scan.entry_*} [$instance getName]] || [string match {u_point_scan.m_axis_*} [$instance getName]]} {
+    lappend output_registers $instance
+  }
+}
+if {![llength $output_registers]} {
+  fail "no output register of the point scan found"
+} else {
+  # Keep macros out of the box from those registers to the pins
+  set x0 [$die xMax]
+  set y0 [lindex $point_pins 0 0]
+  set y1 [lindex $point_pins end 0]
+  foreach instance $output_registers {
+    set box [$instance getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      fail "[$macro getName] stands between the point port and its output registers"
+    }
+  }
+}
+pass "point port in one group of [llength $point_pins] pins, no macro in front of its [llength $output_registers] output registers"
 
 # Trace one scan chain through buffers and inverters
 proc next_scan_flop {net} {

@@ -39,11 +39,16 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
+# Largest gap between neighbouring pins of one port group
+export FLOOR_PORT_GROUP_GAP = 2.0
 
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Aim the placer's routing estimate at 90% of the tracks. At its default of
+# 100% the hottest spots left the global route one track over on M6.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_END_EXCLUDE = *stage_first* *stage_second* u_apb_regs.* u_apb_reset_sync.*

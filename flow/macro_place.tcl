@@ -24,9 +24,24 @@ proc place_stack {instances x orientation gap core_bottom core_height} {
 # Record buffer column
 # The column stands one tap row in from the west edge with its pins facing
 # west, so that the record port reaches the write pins without crossing it.
+# Its two halves stand flush with the south and north core edges, which
+# leaves a gap facing the middle band. The record buffer's read data and the
+# far-edge store's nets pass the column there on M2 and M4, because M4 is
+# blocked over the macros and M6 alone overflowed.
+set record [macros_of fakeregfile_64x64]
+set record_height [macro_height [lindex $record 0]]
 set record_x [snap_site [expr {$core_left + $::tap_gap}]]
-place_stack [macros_of fakeregfile_64x64] $record_x R0 $::stack_gap $core_bottom $core_height
-set record_right [expr {$record_x + [macro_width [lindex [macros_of fakeregfile_64x64] 0]]}]
+set y $core_bottom
+foreach instance [lrange $record 0 1] {
+  place_macro -macro_name [$instance getName] -location [list $record_x $y] -orientation R0
+  set y [snap_row [expr {$y + $record_height + $::stack_gap}]]
+}
+set y [snap_row_down [expr {$core_top - 2 * $record_height - $::stack_gap}]]
+foreach instance [lrange $record 2 3] {
+  place_macro -macro_name [$instance getName] -location [list $record_x $y] -orientation R0
+  set y [snap_row [expr {$y + $record_height + $::stack_gap}]]
+}
+set record_right [expr {$record_x + [macro_width [lindex $record 0]]}]
 
 # Edge bank rows
 # Banks go in pairs: the left bank is mirrored so that both pin edges face
@@ -68,12 +83,13 @@ place_macro -macro_name [[lindex $buffers 1] getName] \
   -location [list $buffer_x $core_bottom] -orientation MY
 
 # Bitmap columns
-# Both columns face the lanes. The outer one is flush with the east edge,
-# and a tap row lies between the two.
+# Both columns face the lanes, one tap row apart. The outer one is set back
+# from the east edge by a tap row, where the point scan's output stage sits
+# between the reads and the point port.
 set bitmap [macros_of fakeregfile_32x46]
 set bitmap_width [macro_width [lindex $bitmap 0]]
-set outer_x [snap_site_down [expr {$core_right - $bitmap_width}]]
-set inner_x [snap_site [expr {$outer_x - $::tap_gap - $bitmap_width}]]
+set outer_x [snap_site_down [expr {$core_right - $::tap_gap - $bitmap_width}]]
+set inner_x [snap_site_down [expr {$outer_x - $::tap_gap - $bitmap_width}]]
 place_stack [lrange $bitmap 0 3] $inner_x R0 $::stack_gap $core_bottom $core_height
 place_stack [lrange $bitmap 4 7] $outer_x R0 $::stack_gap $core_bottom $core_height
 

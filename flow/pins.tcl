@@ -17,22 +17,12 @@ set record_pins [concat [bus_bits s_axis_tdata 256] s_axis_tvalid s_axis_tready]
 set_io_pin_constraint -pin_names $record_pins -region left:* -group -order
 
 # Point port on the east edge
-# The outer bitmap column blocks M4 along its part of the edge, so the port is
-# split into a low half below the column and a high half above it.
-set column_low $die_height
-set column_high 0
-foreach instance [lrange [macros_of fakeregfile_32x46] 4 7] {
-  set column_low [expr {min($column_low, [to_um [[$instance getBBox] yMin]])}]
-  set column_high [expr {max($column_high, [to_um [[$instance getBBox] yMax]])}]
-}
+# The port is one group in bit order, and the placer puts it in front of the
+# point scan's output registers.
+set point_pins [concat [bus_bits m_axis_tdata 192] [bus_bits m_axis_tkeep 24] m_axis_tlast m_axis_tvalid m_axis_tready]
 set margin 3.0
-set low_pins [concat [lrange [bus_bits m_axis_tdata 192] 0 95] [lrange [bus_bits m_axis_tkeep 24] 0 11]]
-set high_pins [concat [lrange [bus_bits m_axis_tdata 192] 96 end] [lrange [bus_bits m_axis_tkeep 24] 12 end] \
-  m_axis_tlast m_axis_tvalid m_axis_tready]
-set_io_pin_constraint -pin_names $low_pins \
-  -region [format "right:%.2f-%.2f" $margin [expr {$column_low - $margin}]] -group -order
-set_io_pin_constraint -pin_names $high_pins \
-  -region [format "right:%.2f-%.2f" [expr {$column_high + $margin}] [expr {$die_height - $margin}]] -group -order
+set_io_pin_constraint -pin_names $point_pins \
+  -region [format "right:%.2f-%.2f" $margin [expr {$die_height - $margin}]] -group -order
 
 # Clock at the middle of the south edge
 set middle [expr {$die_width / 2}]

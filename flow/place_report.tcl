@@ -16,5 +16,7 @@ puts $report "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd m
 close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold_paths.rpt
+source $::env(FLOW_DIR)/stage_timing.tcl
+write_unit_paths $out_dir
 report_design_area
 puts "place_report: [exec cat $out_dir/timing.rpt]"
