@@ -132,15 +132,42 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha
 	@echo "route: detailed route"
 	$(ORFS) ROUTE_OUT=$(ROUTE_DIR) do-5_2_route
 	@cat $(ROUTE_DIR)/route.rpt
+	cp $(RESULTS)/5_2_route.odb $(PRE_ECO_ODB)
 	touch $@
 
 route: $(STAMPS)/route.done
+
+# Post-route ECO
+# The ECO reads the router's database from 5_2_route_pre_eco.odb, which the
+# route stage keeps, and writes its result as 5_2_route.odb, which the fill
+# step reads.
+ECO_DIR := $(BUILD)/eco
+PRE_ECO_ODB := $(RESULTS)/5_2_route_pre_eco.odb
+ECO_SETTINGS = setup_margin=$(ECO_SETUP_MARGIN) hold_margin=$(ECO_HOLD_MARGIN) repair_args=$(LAYOUT_ECO_REPAIR_ARGS)
+ECO_INPUTS = $(FLOW_SETTINGS) $(FUNC_SDC) $(PROJECT_DIR)/constraints/trisoup_recon_shift.sdc \
+  $(addprefix $(PROJECT_DIR)/flow/,eco.tcl global_route.tcl)
+
+$(STAMPS)/eco.sha: $(STAMPS)/route.done FORCE
+	@mkdir -p $(ECO_DIR)
+	@echo "$(ECO_SETTINGS)" > $(ECO_DIR)/settings.txt
+	$(call content_stamp,$(ECO_INPUTS) $(ECO_DIR)/settings.txt $(PRE_ECO_ODB))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha
+	@echo "eco: extracted timing in both modes, repair where a margin is missed"
+	$(ORFS) ECO_OUT=$(ECO_DIR) ECO_INPUT=$(notdir $(PRE_ECO_ODB)) ECO_OUTPUT=5_2_route.odb \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)" \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run > $(ECO_DIR)/eco.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/eco.log; exit 1)
+	@sed -n '1,/^$$/p' $(ECO_DIR)/eco.rpt
+	touch $@
+
+eco: $(STAMPS)/eco.done
 
 # Fill, final database, DEF and GDS
 FINAL_DIR := $(BUILD)/final
 FINAL_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,final.tcl final_report.tcl stage_timing.tcl)
 
-$(STAMPS)/final.sha: $(STAMPS)/route.done FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco.done FORCE
 	$(call content_stamp,$(FINAL_INPUTS) $(RESULTS)/5_2_route.odb)
 
 $(STAMPS)/final.done: $(STAMPS)/final.sha
@@ -180,6 +207,17 @@ check-flow: $(STAMPS)/final.done
 	  if [ "$$markers" -gt 0 ] && ! grep -q '^trisoup_recon:routing' $(PENDING) 2>/dev/null; then \
 	    echo "check_flow: FAIL $$markers router markers, not listed in signoff/pending"; exit 1; fi; \
 	  echo "check_flow: router markers $$markers"
+	@status=$$(sed -n 's/^status: //p' $(ECO_DIR)/eco.rpt); \
+	  test -n "$$status" || { echo "check_flow: FAIL no status in $(ECO_DIR)/eco.rpt"; exit 1; }; \
+	  case "$$status" in \
+	    "no change"*) echo "check_flow: ECO $$status";; \
+	    repaired*) markers=$$(sed -n 's/^router markers: //p' $(ECO_DIR)/eco.rpt); \
+	      test -n "$$markers" || { echo "check_flow: FAIL no router marker count in $(ECO_DIR)/eco.rpt"; exit 1; }; \
+	      if [ "$$markers" -gt 0 ] && ! grep -q '^trisoup_recon:routing' $(PENDING) 2>/dev/null; then \
+	        echo "check_flow: FAIL $$markers router markers after the ECO, not listed in signoff/pending"; exit 1; fi; \
+	      echo "check_flow: ECO $$status, router markers $$markers";; \
+	    *) echo "check_flow: FAIL unknown ECO status: $$status"; exit 1;; \
+	  esac
 	@awk '{print $$1, $$3, $$7}' $(FINAL_DIR)/timing.rpt | while read corner setup hold; do \
 	  test -n "$$hold" || { echo "check_flow: FAIL unreadable line in $(FINAL_DIR)/timing.rpt"; exit 1; }; \
 	  for kind in setup hold; do \
@@ -264,5 +302,5 @@ endif
 endif
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth*.log $(ORFS_HOME) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(STAMPS) \
+	rm -rf $(BUILD)/synth $(BUILD)/synth*.log $(ORFS_HOME) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(STAMPS) \
 	  $(BUILD)/views $(BUILD)/reports $(BUILD)/scan_sim $(BUILD)/reset_sim

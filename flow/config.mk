@@ -80,6 +80,14 @@ export HOLD_SLACK_MARGIN = 5
 export SHIFT_HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Post-route ECO
+# The ECO repairs every scene of both modes to these margins on extracted
+# wires. Hold keeps 15 ps, because the block's hold reads a few ps worse in
+# a chip's flat timing than alone, and sign-off's extraction a few ps worse
+# than the flow's.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 15
+
 # Global route
 # Repair setup and hold again on global-route parasitics. It was left out
 # while the clock was missed by far, because its incremental reroute then
