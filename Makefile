@@ -9,7 +9,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/config.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route final check check-flow ci equiv model signoff own-checks views clean FORCE
+.PHONY: all synth floorplan place cts route eco final check check-flow ci equiv model signoff release own-checks views clean FORCE
 all: place
 
 # RTL from design.json, unless RTL_FILES is given
@@ -229,7 +229,7 @@ check-flow: $(STAMPS)/final.done
 	done
 
 # Continuous integration
-# The function checks, the layout to the final database with its checks,
+# The function checks with coverage, the layout to the final database with its checks,
 # the equivalence of the last netlist, the own checks, the hand-off views and
 # the early sign-off of the placed design. The whole sign-off run is left to
 # make signoff. The sign-off command exits non-zero on any failure that
@@ -242,8 +242,9 @@ SIGNOFF_ARGS ?=
 ci:
 	@echo "ci: lock"
 	cd $(PROJECT_DIR) && signoff lock
-	@echo "ci: design, testbench and mutants"
-	cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	@echo "ci: design, testbench, coverage and mutants"
+	cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
+	  --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	@echo "ci: layout to the final database"
 	@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory check
@@ -286,6 +287,23 @@ signoff: $(STAMPS)/final.done
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	    -D build=$(BUILD) --out $(BUILD)/signoff/trisoup_recon || status=1; \
+	  exit $$status
+
+# Release
+# The release runs from a clean checkout: the whole build to GDS with the ECO
+# stage, the own checks, the hand-off views with their check, and the sign-off
+# under its release bars, where nothing may stand open.
+release:
+	@test -z "$$(git -C $(PROJECT_DIR) status --porcelain)" || \
+	  { echo "release: FAIL the checkout has uncommitted changes"; git -C $(PROJECT_DIR) status --short; exit 1; }
+	@echo "release: commit $$(git -C $(PROJECT_DIR) rev-parse --short HEAD)"
+	@$(MAKE) --no-print-directory final
+	@status=0; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory views || status=1; \
+	  cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release $(SIGNOFF_ARGS) \
+	    -D build=$(BUILD) --out $(BUILD)/signoff/trisoup_recon || status=1; \
+	  if [ $$status -eq 0 ]; then echo "release: done"; else echo "release: FAIL"; fi; \
 	  exit $$status
 
 # Formal model
