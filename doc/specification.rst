@@ -510,9 +510,9 @@ Floorplan
 
 The floorplan follows the data flow from west to east. The record port
 enters on the west edge, the record buffer stands beside it, the edge banks
-and the gather hub fill the middle, the triangle buffers face the lanes, and
-the bitmap banks and the point scan sit at the east edge beside the point
-port.
+and the gather hub fill the middle, the triangle buffers face the lanes, the
+bitmap banks face the hit merge, and the point scan sits between them and
+the point port on the east edge.
 
 The 24 edge banks (8.36 x 42 um each) stand in two rows of 12 along the
 north and south edges, banks 0 to 11 in the north row. Banks are mirrored in
@@ -527,13 +527,21 @@ cycle at both corners. The document Edge bank timing gives the table.
 
 The two triangle buffers (33.25 x 46.8 um) stand at the north and south
 edges east of the banks, pins facing the lanes. The eight bitmap banks
-(6.08 x 16.8 um) stand in two columns of four near the east edge, pins
-facing west. Every macro has a halo of 2.16 um, soft blockages keep cells
+(6.08 x 16.8 um) stand in two columns of four, pins facing west, one row gap
+(18.36 um) apart and one row gap back from the east core edge. The point
+scan's output stage fills that last strip, in front of the point port. The
+four record-buffer register files (8.36 x 28 um) stand one row gap in from
+the west edge, pins facing the record port, in two pairs flush with the
+south and north core edges. The 38.2 um between the pairs faces the middle
+band, so the record buffer's read data and the far-edge store reach the
+gather hub on M2 and M4 as well as M6, the only horizontal layer over the
+register files. Every macro has a halo of 2.16 um, soft blockages keep cells
 out of the channel mouths, and macros stand flush with the core edge where
 a row beside them would be shorter than 14 um.
 
 Pins: the record port on the west edge and the point port on the east edge,
-on M4 and M6 in bit order; APB, clocks, resets, scan and ``test_mode`` on
+each one group on M4 and M6 in bit order, with no macro between the point
+port and its output registers; APB, clocks, resets, scan and ``test_mode`` on
 the south edge on M5, with ``clk`` at the middle of the south edge. Signals
 use M1 to M7. M8 and M9 carry power only.
 

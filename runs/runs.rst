@@ -171,3 +171,43 @@ own beside this table.
      - 2 (M6)
      - 0
      - 84,009
+   * - 12a
+     - frozen RTL, east edge opened
+     - 309.42 x 154.71
+     - detailed route
+     - +10.9 (global route)
+     - 0
+     - 5.7 (fast, global route)
+     - 1 (M6)
+     - 0
+     - 84,009
+   * - 12b
+     - as 12a, M5 to M7 reserve 15%
+     - 309.42 x 154.71
+     - detailed route
+     - +15.2 (global route)
+     - 0
+     - 8.9 (fast, global route)
+     - 6 (M6)
+     - 0
+     - 84,009
+   * - 12c
+     - as 12a, M6 reserve 15%
+     - 309.42 x 154.71
+     - detailed route
+     - +16.8 (global route)
+     - 0
+     - 7.8 (fast, global route)
+     - 6 (M6)
+     - 0
+     - 84,009
+   * - 12d
+     - as 12a, placer aim 0.9, ECO
+     - 309.42 x 154.71
+     - GDS
+     - +16.6
+     - 0
+     - 15.0 (fast)
+     - 0
+     - 0
+     - 84,009
