@@ -8,7 +8,12 @@ import re
 import sys
 from pathlib import Path
 
+MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
+# Both modes hold these pins by case analysis, so the models give them no arcs.
+HELD = ["scan_en", "test_mode"]
+# Shift runs the control domain from clk, so apb_pclk is no clock there.
+MODE_CLOCKS = {"func": ["apb_pclk", "clk"], "shift": ["clk"]}
 SUPPLIES = {"POWER", "GROUND"}
 CLOCK_ARCS = ("rising_edge", "falling_edge", "minimum_period", "max_clock_tree_path",
               "min_clock_tree_path")
@@ -234,7 +239,7 @@ def liberty_arcs(pins):
     return arcs
 
 
-def check_liberty(path, top, ports, supplies, problems):
+def check_liberty(path, mode, top, ports, supplies, problems):
     try:
         library = parse_liberty(path)
     except ValueError as error:
@@ -260,8 +265,8 @@ def check_liberty(path, top, ports, supplies, problems):
     if wrong:
         fail(problems, f"{path.name} gives {len(wrong)} pins the wrong direction, such as {sorted(wrong)[:5]}")
     clocks = sorted(name for name, pin in pins.items() if pin["attrs"].get("clock") == "true")
-    if "clk" not in clocks:
-        fail(problems, f"{path.name} has no clock pin clk (clock pins {clocks})")
+    if clocks != MODE_CLOCKS[mode]:
+        fail(problems, f"{path.name} has clock pins {clocks}, not the {mode} mode's {MODE_CLOCKS[mode]}")
 
     # Every output leaves on a clock edge
     arcs = liberty_arcs(pins)
@@ -273,6 +278,11 @@ def check_liberty(path, top, ports, supplies, problems):
     from_clk = sorted({key[0] for key in arcs if key[1] == "clk" and key[2] == "rising_edge"})
     if not from_clk:
         fail(problems, f"{path.name} has no arc from clk to an output")
+    timed = [name for name in HELD if name in pins and any(node["kind"] == "timing" for node in pins[name]["groups"])]
+    if timed:
+        fail(problems, f"{path.name} gives arcs to {' '.join(timed)}, which the mode holds by case analysis")
+    if library["args"][:1] != [path.stem]:
+        fail(problems, f"{path.name} holds library {library['args'][:1]}, not {path.stem}")
     voltage = library["attrs"].get("nom_voltage")
     print(f"check_views: {path.name} {len(pins)} pins, clocks {' '.join(clocks)}, {len(from_clk)} outputs from clk,"
           f" {len(arcs)} arcs, nom_voltage {voltage}")
@@ -280,33 +290,33 @@ def check_liberty(path, top, ports, supplies, problems):
 
 
 # The fast corner must be faster everywhere
-def compare_corners(slow, fast, problems):
+def compare_corners(mode, slow, fast, problems):
     if slow["voltage"] is None or fast["voltage"] is None or slow["voltage"] >= fast["voltage"]:
-        fail(problems, f"slow model at {slow['voltage']} V is not below the fast one at {fast['voltage']} V")
+        fail(problems, f"{mode} slow model at {slow['voltage']} V is not below the fast one at {fast['voltage']} V")
     if set(slow["arcs"]) != set(fast["arcs"]):
         only = sorted(set(slow["arcs"]) ^ set(fast["arcs"]))
-        fail(problems, f"the corners' models differ in {len(only)} arcs, such as {only[:3]}")
+        fail(problems, f"the {mode} corners' models differ in {len(only)} arcs, such as {only[:3]}")
     compared = [key for key in set(slow["arcs"]) & set(fast["arcs"])
                 if key[2] in CLOCK_ARCS and slow["arcs"][key] and fast["arcs"][key]]
     if not compared:
-        fail(problems, "no clock arc to compare between the corners")
+        fail(problems, f"no {mode} clock arc to compare between the corners")
     not_faster = sorted(key for key in compared
                         if fast["arcs"][key][0] >= slow["arcs"][key][0] or fast["arcs"][key][1] >= slow["arcs"][key][1])
     for key in not_faster[:5]:
         arc = f"{key[1]} to {key[0]}" if key[1] else key[0]
-        fail(problems, f"fast {key[2]} ({key[3]}) of {arc} spans {fast['arcs'][key][0]:.1f} to"
+        fail(problems, f"{mode} fast {key[2]} ({key[3]}) of {arc} spans {fast['arcs'][key][0]:.1f} to"
              f" {fast['arcs'][key][1]:.1f} ps, not below slow {slow['arcs'][key][0]:.1f} to {slow['arcs'][key][1]:.1f} ps")
     if len(not_faster) > 5:
-        fail(problems, f"{len(not_faster) - 5} more clock arcs not faster at the fast corner")
+        fail(problems, f"{len(not_faster) - 5} more {mode} clock arcs not faster at the fast corner")
 
     # Report the clock-to-output and period of each corner
     for corner, model in (("slow", slow), ("fast", fast)):
         outputs = [value for key, value in model["arcs"].items() if key[1] == "clk" and key[2] == "rising_edge" and value]
         periods = [value[1] for key, value in model["arcs"].items() if key[1] == "clk" and key[2] == "minimum_period" and value]
         if outputs and periods:
-            print(f"check_views: {corner} clk to output {min(value[0] for value in outputs):.1f} to"
+            print(f"check_views: {mode} {corner} clk to output {min(value[0] for value in outputs):.1f} to"
                   f" {max(value[1] for value in outputs):.1f} ps, minimum period {max(periods):.1f} ps")
-    print(f"check_views: {len(compared) - len(not_faster)} of {len(compared)} clock arcs faster at the fast corner")
+    print(f"check_views: {mode} {len(compared) - len(not_faster)} of {len(compared)} clock arcs faster at the fast corner")
 
 
 def verilog_ports(path, top):
@@ -399,20 +409,19 @@ def check_spef(path, top, ports, problems):
 
 
 def check_constraints(views, project, top, problems):
-    for mode in ("func", "shift"):
+    for mode in MODES:
         copy = views / f"{top}_{mode}.sdc"
         source = project / "constraints" / f"{top}_{mode}.sdc"
         if copy.read_bytes() != source.read_bytes():
             fail(problems, f"{copy.name} differs from the signed-off {source.name}")
-    model = views / "work" / f"{top}_model.sdc"
-    lines = model.read_text().splitlines()
-    if any(line.strip().startswith("set_driving_cell") for line in lines):
-        fail(problems, f"{model.name} still sets a driving cell")
-    kept = [line for line in (project / "constraints" / f"{top}_func.sdc").read_text().splitlines()
-            if not line.strip().startswith("set_driving_cell")]
-    if kept != lines:
-        fail(problems, f"{model.name} differs from the functional SDC in more than its drivers")
-    print(f"check_views: {top}_func.sdc and {top}_shift.sdc as signed off, {model.name} without drivers")
+        model = views / "work" / f"{top}_{mode}_model.sdc"
+        lines = model.read_text().splitlines()
+        if any(line.strip().startswith("set_driving_cell") for line in lines):
+            fail(problems, f"{model.name} still sets a driving cell")
+        kept = [line for line in source.read_text().splitlines() if not line.strip().startswith("set_driving_cell")]
+        if kept != lines:
+            fail(problems, f"{model.name} differs from {source.name} in more than its drivers")
+    print(f"check_views: {' and '.join(f'{top}_{mode}.sdc' for mode in MODES)} as signed off, model SDC without drivers")
 
 
 def main():
@@ -427,8 +436,9 @@ def main():
 
     # Find every view
     problems = []
-    expected = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}_lvs.v", f"{top}.spef", f"{top}_func.sdc",
-                f"{top}_shift.sdc", f"work/{top}_model.sdc"] + [f"{top}_{corner}.lib" for corner in CORNERS]
+    expected = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}_lvs.v", f"{top}.spef"]
+    expected += [f"{top}_{mode}.sdc" for mode in MODES] + [f"work/{top}_{mode}_model.sdc" for mode in MODES]
+    expected += [f"{top}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
     for name in expected:
         if not (views / name).is_file() or (views / name).stat().st_size == 0:
             fail(problems, f"{name} is missing or empty in {views}")
@@ -438,10 +448,11 @@ def main():
 
     check_gds(views / f"{top}.gds", top, problems)
     supplies = check_lef(views / f"{top}.lef", views / "work" / "lef_readback.txt", top, ports, problems)
-    models = {corner: check_liberty(views / f"{top}_{corner}.lib", top, ports, supplies, problems)
-              for corner in CORNERS}
-    if all(models.values()):
-        compare_corners(models["slow"], models["fast"], problems)
+    for mode in MODES:
+        models = {corner: check_liberty(views / f"{top}_{mode}_{corner}.lib", mode, top, ports, supplies, problems)
+                  for corner in CORNERS}
+        if all(models.values()):
+            compare_corners(mode, models["slow"], models["fast"], problems)
     check_netlist(views / f"{top}.v", views / f"{top}_lvs.v", top, ports, problems)
     check_spef(views / f"{top}.spef", top, ports, problems)
     check_constraints(views, arguments.design.parent, top, problems)

@@ -7,17 +7,49 @@ VIEWS_SCRIPT := $(PROJECT_DIR)/flow/views.tcl
 VIEWS_INPUTS = $(STAMPS)/final.done $(VIEWS_SCRIPT) $(PROJECT_DIR)/flow/views.mk
 SHIFT_SDC := $(PROJECT_DIR)/constraints/trisoup_recon_shift.sdc
 
-VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v _lvs.v .spef _func.sdc _shift.sdc)
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _lvs.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
 
 # Give the view sessions their own thread count
 # It is private, so that a layout stage rebuilt on the way keeps its own.
 VIEWS_THREADS = 4
-$(VIEWS) $(VIEWS_WORK)/lef_readback.txt: private LAYOUT_THREADS = $(VIEWS_THREADS)
+$(VIEWS) $(VIEWS_WORK)/lef_readback.txt views views-test: private LAYOUT_THREADS = $(VIEWS_THREADS)
 
-.PHONY: views
+.PHONY: views views-test
 
 views: $(VIEWS) $(VIEWS_WORK)/lef_readback.txt
 	python3 $(PROJECT_DIR)/flow/check_views.py --design $(PROJECT_DIR)/design.json --views $(VIEWS_DIR)
+	@echo "views: boundary timing of the models"
+	@$(BOUNDARY_CHECK) --work $(VIEWS_WORK)/boundary
+	@echo "views: boundary check on bad models"
+	@$(BOUNDARY_TEST)
+
+# Compare the models' boundary timing with the flat block
+# Every mode and corner takes two sessions, the flat block and then a top
+# with the model, and up to BOUNDARY_JOBS pairs run side by side.
+BOUNDARY_JOBS = 3
+BOUNDARY_TOLERANCE = 5
+# The models fold the capture clock's latency into the reset inputs' setup
+# arcs, so a top that bounds rst_n and apb_presetn with the SDC's
+# set_max_delay -ignore_clock_latency sees them about one clock latency
+# better than the flat block does.
+BOUNDARY_MISSES = reset:input_setup
+BOUNDARY_CHECK = python3 $(PROJECT_DIR)/flow/check_boundary.py --design $(DESIGN_NAME) --views $(VIEWS_DIR) \
+  --odb $(VIEWS_ODB) --constraints $(PROJECT_DIR)/constraints --tech-lef $(firstword $(LEF_FILES)) \
+  --slow-libraries "$(call view_libraries,SLOW_LIB_FILES)" --fast-libraries "$(call view_libraries,FAST_LIB_FILES)" \
+  --layout-shell "$(LAYOUT_SHELL)" --jobs $(BOUNDARY_JOBS) --tolerance $(BOUNDARY_TOLERANCE) \
+  $(addprefix --listed-miss ,$(BOUNDARY_MISSES))
+
+# Show that the comparison fails on bad models
+# One setup arc of the record port raised by 25 ps, and the slow model timed
+# at the fast corner.
+BOUNDARY_TEST = python3 $(PROJECT_DIR)/flow/check_boundary_test.py --design $(DESIGN_NAME) --views $(VIEWS_DIR) \
+  --work $(VIEWS_WORK)/boundary_test -- $(BOUNDARY_CHECK) --work $(VIEWS_WORK)/boundary_test
+
+views-test: $(VIEWS) $(VIEWS_WORK)/lef_readback.txt
+	@$(BOUNDARY_TEST)
 
 # Run one layout session for a view
 # Each writes to a temporary name, so that a failed session leaves no view
@@ -69,7 +101,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: $(SHIFT_SDC)
 # Drop the input drivers for the timing models
 # The top brings its own drivers, and OpenROAD's write_timing_model counts an
 # input's driving cell into the model's arcs, the clock's included.
-$(VIEWS_WORK)/$(DESIGN_NAME)_model.sdc: $(FUNC_SDC)
+$(VIEWS_WORK)/$(DESIGN_NAME)_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(VIEWS_WORK)/$(DESIGN_NAME)_shift_model.sdc: $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
@@ -79,11 +115,18 @@ view_libraries = $(shell MAKEFLAGS= make -s --no-print-directory -f $(FLOW_HOME)
 VIEW_LIBRARIES_slow = SLOW_LIB_FILES
 VIEW_LIBRARIES_fast = FAST_LIB_FILES
 
-# Write each corner's timing model in a session of its own
-# The scan enable is held at 0, as sign-off holds it in this mode.
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(DESIGN_NAME).spef $(VIEWS_WORK)/$(DESIGN_NAME)_model.sdc
-	$(call run_view,lib,VIEW_OUT=$@.tmp VIEW_CORNER=$* SCAN_EN_FREE=0 \
-	  VIEW_LIBS="$(call view_libraries,$(VIEW_LIBRARIES_$*))" \
-	  VIEW_SDC=$(VIEWS_WORK)/$(DESIGN_NAME)_model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef,lib_$*)
-	@grep '^views: $* ' $(VIEWS_WORK)/lib_$*.log
+# Write each mode's timing model at each corner in a session of its own
+# SCAN_EN_FREE is 0, so that the functional model holds scan_en at 0 as
+# sign-off does. The shift SDC holds scan_en and test_mode at 1 itself.
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+
+$(filter %_func_slow.lib %_func_fast.lib,$(VIEW_MODELS)): $(VIEWS_WORK)/$(DESIGN_NAME)_func_model.sdc
+$(filter %_shift_slow.lib %_shift_fast.lib,$(VIEW_MODELS)): $(VIEWS_WORK)/$(DESIGN_NAME)_shift_model.sdc
+
+$(VIEW_MODELS): $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(DESIGN_NAME).spef
+	$(call run_view,lib,VIEW_OUT=$@.tmp VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) SCAN_EN_FREE=0 \
+	  VIEW_LIBS="$(call view_libraries,$(VIEW_LIBRARIES_$(call view_corner,$*)))" \
+	  VIEW_SDC=$(VIEWS_WORK)/$(DESIGN_NAME)_$(call view_mode,$*)_model.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME).spef,lib_$*)
+	@grep '^views: $(call view_mode,$*) $(call view_corner,$*) ' $(VIEWS_WORK)/lib_$*.log
 	mv $@.tmp $@

@@ -80,10 +80,11 @@ switch $view {
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     read_spef $::env(VIEW_SPEF)
+    set mode $::env(VIEW_MODE)
     set corner $::env(VIEW_CORNER)
-    puts "views: $corner setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
+    puts "views: $mode $corner setup slack [format %.1f [worst_slack -max]] ps, hold slack [format %.1f [worst_slack -min]] ps"
 
-    write_timing_model -library_name ${design}_$corner -cell_name $design $out
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out
   }
 
   default {
