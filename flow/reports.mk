@@ -38,3 +38,62 @@ $(BANK_TABLES) &: $(STAMPS)/final.done $(PROJECT_DIR)/flow/bank_table.tcl $(FUNC
 bank-table: $(BANK_TABLES)
 	python3 $(PROJECT_DIR)/flow/bank_table.py --slow $(REPORTS_DIR)/bank_table_slow.tsv \
 	  --fast $(REPORTS_DIR)/bank_table_fast.tsv --out $(REPORTS_DIR)/bank_table.rst
+
+# Port report
+# Time both corners side by side, in func and then in shift, with scan_en
+# held as in sign-off. The pin groups come from the final DEF.
+.PHONY: port-report
+PORT_THREADS = 2
+PORT_SPEF = $(RESULTS)/6_final.spef
+PORT_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS_DIR)/port_$(corner)_$(mode).txt))
+PORT_REPORTS = $(REPORTS_DIR)/port_pins.txt $(PORT_SESSIONS)
+
+port_session = PORT_CORNER=$(1) PORT_MODE=$(3) PORT_LIBS="$(call bank_libs,$(2))" \
+  PORT_ODB=$(RESULTS)/6_final.odb PORT_SPEF=$(PORT_SPEF) \
+  PORT_SDC=$(PROJECT_DIR)/constraints/trisoup_recon_$(3).sdc PORT_OUT=$(REPORTS_DIR)/port_$(1)_$(3).txt \
+  SCAN_EN_FREE=0 $(LAYOUT_SHELL) $(PROJECT_DIR)/flow/port_report.tcl > $(REPORTS_DIR)/port_$(1)_$(3).log 2>&1
+
+# Run one mode at both corners
+define port_mode
+	@echo "port_report: timing the ports in $(1) at SS and FF"
+	@$(call port_session,slow,SLOW,$(1)) & slow=$$!; \
+	  $(call port_session,fast,FAST,$(1)) & fast=$$!; \
+	  status=0; \
+	  wait $$slow || { echo "port_report: slow $(1) failed, see $(REPORTS_DIR)/port_slow_$(1).log"; status=1; }; \
+	  wait $$fast || { echo "port_report: fast $(1) failed, see $(REPORTS_DIR)/port_fast_$(1).log"; status=1; }; \
+	  grep -h '^port_report:' $(REPORTS_DIR)/port_slow_$(1).log $(REPORTS_DIR)/port_fast_$(1).log; \
+	  test $$status -eq 0 || { rm -f $(PORT_REPORTS); exit 1; }
+endef
+
+# Read back every line of the reports
+# A line of unknown form fails the target and removes the reports, so that
+# make does not take them for finished.
+PORT_NUMBER = ^-?[0-9]+([.][0-9]+)?$$
+define port_check
+	@awk -F'\t' -v number='$(PORT_NUMBER)' ' \
+	  $$1 == "die" && NF == 4 && $$2 ~ number && $$3 ~ number && $$4 ~ number { next } \
+	  $$1 == "pins" && NF == 9 && $$4 ~ number && $$6 ~ number && $$7 ~ number { next } \
+	  $$1 == "clock" && NF == 7 && $$4 ~ number && $$5 ~ number && $$6 ~ number && $$7 ~ number { next } \
+	  $$1 == "group" && NF == 7 && $$4 ~ number && $$5 ~ number && $$6 ~ number && $$7 ~ number { next } \
+	  $$1 == "slack" && NF == 5 && ($$3 == "setup" || $$3 == "hold") && $$4 ~ number { next } \
+	  $$1 == "chain" && NF == 6 && $$2 ~ number && $$3 ~ number && ($$4 == 0 || $$4 == 1) { next } \
+	  $$1 == "scan_en" && NF == 4 && $$2 ~ number && $$3 ~ number { next } \
+	  { printf "port_report: FAIL %s line %d can not be read: %s\n", FILENAME, FNR, $$0; bad = 1 } \
+	  END { if (NR == 0) { print "port_report: FAIL the reports are empty"; bad = 1 }; exit bad }' $(PORT_REPORTS) \
+	  || { rm -f $(PORT_REPORTS); exit 1; }
+endef
+
+$(PORT_REPORTS): private LAYOUT_THREADS = $(PORT_THREADS)
+
+$(PORT_REPORTS) &: $(STAMPS)/final.done $(PROJECT_DIR)/flow/port_report.tcl $(PROJECT_DIR)/flow/pin_table.py \
+  $(FUNC_SDC) $(PROJECT_DIR)/constraints/trisoup_recon_shift.sdc
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(PORT_REPORTS)
+	@python3 $(PROJECT_DIR)/flow/pin_table.py $(RESULTS)/6_final.def --out $(REPORTS_DIR)/port_pins.txt \
+	  || { rm -f $(PORT_REPORTS); exit 1; }
+	$(call port_mode,func)
+	$(call port_mode,shift)
+	$(port_check)
+	@echo "port_report: wrote $(PORT_REPORTS)"
+
+port-report: $(PORT_REPORTS)
