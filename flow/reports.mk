@@ -97,3 +97,12 @@ $(PORT_REPORTS) &: $(STAMPS)/final.done $(PROJECT_DIR)/flow/port_report.tcl $(PR
 	@echo "port_report: wrote $(PORT_REPORTS)"
 
 port-report: $(PORT_REPORTS)
+
+# Picture for the documents
+# Scale the placement picture of the build to 800 pixels wide for the
+# README. It needs ImageMagick, and CI does not run it.
+.PHONY: doc-picture
+
+doc-picture: $(STAMPS)/place.done
+	convert $(PLACE_DIR)/placed.png -resize 800x $(PROJECT_DIR)/doc/images/placed.png
+	@echo "doc-picture: wrote doc/images/placed.png from $(PLACE_DIR)/placed.png"
