@@ -300,8 +300,8 @@ Figure                              Measured  Taken over
                                               rate (run ``workload``)
 ==================================  ========  =============================================
 
-The figures come from ``signoff run --only bench`` at commit 43795da with
-the burst measurement added to the testbench. The stream of blocks without
+The figures come from the testbench runs of the whole sign-off run 13 (commit
+a869af7). The stream of blocks without
 triangles is also held by the credits at times, so its figure is the rate of
 the whole pipeline for empty blocks, not the front end's 4 cycles.
 
@@ -592,3 +592,24 @@ rail that lie under it. The IR drop analysis feeds each pad at five points
 3.2 um apart along each of those straps (405 points for each rail). The
 specification's limit is 2% per rail, with the macro power of the limits at
 one read per cycle.
+
+The power of the workload run at TT, and the drop, in run 13 (commit
+a869af7):
+
+=======================================================  ===============
+Figure                                                   Value
+=======================================================  ===============
+logic (sequential 33.3, combinational 5.9, clock 15.2)   54.4 mW
+macros, as sign-off counts them                          245.5 mW
+macros, this specification's estimate                    50.8 mW
+total analysed                                           299.9 mW
+static drop, ``VDD``                                     1.41% (9.85 mV)
+static drop, ``VSS``                                     1.44% (10.1 mV)
+=======================================================  ===============
+
+Sign-off counts a macro's power as the internal power of the kit's Liberty
+view plus the limits' figure at one read per cycle, so the 38 macros come to
+245.5 mW against the 50.8 mW of this specification's estimate (24 x 1.5,
+2 x 3.0, 4 x 1.0 and 8 x 0.6 mW). The drop was analysed at the larger total,
+fed at the 405 points of each rail given above, and is an estimate because
+the macros have typical views only.

@@ -211,3 +211,13 @@ own beside this table.
      - 0
      - 0
      - 84,009
+   * - 13
+     - frozen RTL, sign-off
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS
+     - +20.7
+     - 0
+     - 12.6 (fast)
+     - 0
+     - 0
+     - 84,009
