@@ -221,3 +221,13 @@ own beside this table.
      - 0
      - 0
      - 84,009
+   * - 14
+     - release 1.0, fresh clone
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS (release)
+     - +20.7
+     - 0
+     - 12.6 (fast)
+     - 0
+     - 0
+     - 84,009
