@@ -66,3 +66,12 @@ views only, so paths through them, the power and the drop are estimates.
 Scan covers shift only, with no capture timing and no ATPG. The views have
 not been read by a chip-level flow, and the orientations other than N in the
 integration notes are reasoned, not tried.
+
+CI
+==
+
+``.ci/run`` ran on a fresh clone of commit e53343b with an empty home
+folder and passed in 18 minutes, coverage among its function checks. Its
+global route ended without overflow, the ECO routed without a marker, the
+own checks, the view check and the boundary check of the models passed, and
+the early sign-off passed in both modes.
