@@ -57,6 +57,14 @@ point port                          two groups, 103 um  one group, y 3.1 to
                                     apart               24.0 um
 ==================================  ==================  ==================
 
+The placement picture and its congestion map (``place/placed.png`` and
+``place/congestion.png`` of the build) show the record column's two halves
+with cells in the gap, the point scan and the hit merge in the south-east,
+and one hot line in the routing estimate: the pin edge of the two triangle
+buffers at x = 203 um, where each buffer's 256-bit ports meet the triangle
+setup and the lanes. That line holds the tightest area of the final global
+route.
+
 The point scan's worst path at global route is internal (``segment`` to
 ``read_word``), not a read from the bitmap. The placer put the point scan in
 the south-east corner, with the port in front of it, and the hit merge in
