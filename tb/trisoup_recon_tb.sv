@@ -90,6 +90,8 @@ module trisoup_recon_tb;
   int beat_errors = 0;
 
   // Drive clk from period_ns
+  bit clk_stopped = 1'b0;
+
   initial begin
     real clock_ns;
     real high_ns;
@@ -99,7 +101,9 @@ module trisoup_recon_tb;
     high_ns = $rtoi(clock_ns * 500.0 + 0.5) / 1000.0;
     low_ns = clock_ns - high_ns;
     forever begin
-      #(low_ns) clk = 1'b1;
+      #(low_ns);
+      if (!clk_stopped)
+        clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
   end
@@ -1066,6 +1070,50 @@ module trisoup_recon_tb;
     next_settings = current_settings;
     run_records(1, 0, 40);
     check_counters("random_small after the control reset");
+    test_reset_apb_clk_stopped();
+  endtask
+
+  // Reset the control side with clk stopped, in each phase of both handshakes
+  // The clk side cannot answer while clk is stopped, so the send written in the
+  // first cycle after the reset must stay pending and the status registers must
+  // keep their reset values until clk runs again.
+  task automatic test_reset_apb_clk_stopped();
+    settings_t programmed;
+    logic [31:0] data;
+    load_case(1, "random_small");
+    for (int k = 0; k < 16; k++) begin
+      programmed = shifted(case_settings[1], 16'(k * 37 + 1), 16'(k * 11), 16'(k * 3));
+      write_settings(programmed);
+      fork
+        apb_write(ADDR_CTRL, 32'h1);
+        begin
+          wait (s_axis_tready === 1'b0);
+          wait (s_axis_tready === 1'b1);
+        end
+      join
+      current_settings = programmed;
+      next_settings = programmed;
+
+      // Stop clk k * 6 cycles after the send was taken
+      repeat (k * 6) @(posedge clk);
+      @(negedge clk);
+      clk_stopped = 1'b1;
+      pulse_apb_reset(4);
+      apb_write(ADDR_CTRL, 32'h1);
+      apb_read(ADDR_CTRL, data);
+      if (data !== 32'h1)
+        fail($sformatf("clk stopped %0d cycles after a send: CTRL reads %08h after APPLY in the first cycle after apb_presetn", k * 6, data));
+      apb_expect(ADDR_STATUS, 32'h0);
+      apb_expect(ADDR_LATENCY, 32'h0);
+      apb_expect(ADDR_BLOCKS, 32'h0);
+      expect_settings_registers(reset_settings());
+      clk_stopped = 1'b0;
+
+      // Run on the reset values once the send is taken
+      wait_settings($sformatf("APPLY after the control reset with clk stopped at offset %0d", k * 6));
+      short_run(1, reset_settings(), 2);
+    end
+    check_counters("control resets with clk stopped");
   endtask
 
   // Run a few records on known settings
