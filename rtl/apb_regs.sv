@@ -38,6 +38,9 @@ module apb_regs (
   logic        apply_pending;
   logic        apply_sending;
 
+  logic [1:0]  settle_count;
+  logic        settled;
+
   logic        send_acknowledge_seen;
   logic        reload_request_seen;
   logic        send_start;
@@ -71,6 +74,20 @@ module apb_regs (
     .d   (status_acknowledge),
     .q   (status_acknowledge_seen)
   );
+
+  // Hold off both handshakes for three cycles after reset. The synchronizers
+  // read low while they are reset, even where the clk side still holds an
+  // acknowledge from before this reset (clk may be stopped), so a request may
+  // rise only once they carry the acknowledge's real level.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= 2'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  assign settled = &settle_count;
 
   // Answer in the setup phase, or at once for an access left waiting by reset
   assign access = psel && !(penable && pready);
@@ -162,7 +179,7 @@ module apb_regs (
   end
 
   // Start a send only when both handshake signals are low
-  assign send_start = !send_request && !send_acknowledge_seen && (apply_pending || reload_request_seen);
+  assign send_start = settled && !send_request && !send_acknowledge_seen && (apply_pending || reload_request_seen);
 
   // Track APPLY until its send is acknowledged
   always_ff @(posedge clk) begin
@@ -206,7 +223,7 @@ module apb_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       status_request <= 1'b0;
-    end else if (!status_request && !status_acknowledge_seen) begin
+    end else if (settled && !status_request && !status_acknowledge_seen) begin
       status_request <= 1'b1;
     end else if (status_request && status_acknowledge_seen) begin
       status_request <= 1'b0;
