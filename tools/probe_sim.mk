@@ -1,0 +1,19 @@
+# Pipeline probe
+# Builds the testbench under tests/probe/pipeline_probe.sv, which watches the
+# triangle words and the hit merge inside the design, and runs every run of
+# design.json with it. It measures the figures of the specification's
+# throughput and hit-merge sections and checks nothing itself.
+
+PROBE_DIR ?= $(BUILD)/probe
+PROBE_THREADS ?= 4
+PROBE_FILES = $(shell cd $(PROJECT_DIR) && python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: probe
+
+probe:
+	@mkdir -p $(PROBE_DIR)
+	cd $(PROJECT_DIR) && poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(PROBE_DIR)/obj --top-module pipeline_probe -o probe -j $(PROBE_THREADS) -Irtl \
+	  $(RESET_MACROS) $(RESET_CELLS) $(PROBE_FILES) tests/probe/pipeline_probe.sv > $(PROBE_DIR)/build.log 2>&1 || \
+	  { tail -20 $(PROBE_DIR)/build.log; exit 1; }
+	cd $(PROJECT_DIR) && python3 tests/probe/probe_runs.py --probe $(PROBE_DIR)/obj/probe --out $(PROBE_DIR)
