@@ -265,6 +265,7 @@ include $(PROJECT_DIR)/tools/equiv.mk
 # Scan shift and reset simulations, layout reports and hand-off views
 include $(PROJECT_DIR)/tools/scan_sim.mk
 include $(PROJECT_DIR)/tools/reset_sim.mk
+include $(PROJECT_DIR)/tools/probe_sim.mk
 include $(PROJECT_DIR)/flow/reports.mk
 include $(PROJECT_DIR)/flow/views.mk
 
