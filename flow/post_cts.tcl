@@ -123,7 +123,12 @@ define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
+# Let the kit's HB delay cells in RVT serve this repair. The platform's list
+# bars them with the other xp cells, but HB1xp67 is smaller than BUFx2 (0.058
+# against 0.073 um2) and slower, and the scan paths take thousands of them.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 report_worst_slack -min -digits 1
 set_mode func
 detailed_placement
