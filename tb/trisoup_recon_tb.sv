@@ -790,6 +790,28 @@ module trisoup_recon_tb;
     check_counters(name);
   endtask
 
+  // Run a case in groups that each end at a block with triangles
+  // Pause after each group so that the next one meets free credits and an
+  // empty write buffer, and its blocks leave G1 four cycles apart.
+  task automatic run_paced_case(string name, int gap, logic [15:0] dx = 0, logic [15:0] dy = 0,
+                                logic [15:0] dz = 0);
+    int groups;
+    load_case(0, name);
+    $display("case %s, %0d cycles after each group", name, gap);
+    apply_settings(shifted(case_settings[0], dx, dy, dz));
+    groups = 0;
+    for (int r = 0; r < case_record_count[0]; r++) begin
+      send_records(0, r, 1);
+      if (case_vertices[0][r] >= 3) begin
+        wait (send_queue.size() == 0);
+        wait_clk(gap);
+        groups++;
+      end
+    end
+    wait_drained($sformatf("%s in %0d groups", name, groups));
+    check_counters(name);
+  endtask
+
   int lanes = 0;
 
   // Allow two control cycles and the synchronizer for a send request to reach the clk side.
@@ -1350,6 +1372,7 @@ module trisoup_recon_tb;
       end
       "random": begin
         run_case("divide_e16");
+        run_paced_case("deferred_e4", 44, 16'h0321, 16'h0654, 16'h0987);
         offer_mode = 1;
         run_case("angle_e8", 16'h0123, 16'h0456, 16'h0789);
       end

@@ -445,6 +445,168 @@ def case_angle_e8(rng):
     return settings, records
 
 
+# Deferred gathers
+
+def bank_place(key):
+    # Bank, word and byte of an edge, or None on the far faces
+    axis, x, y, z = key
+    if x >= 64 or y >= 64:
+        return None
+    return 8 * axis + 4 * (x & 1) + 2 * (y & 1) + (z & 1), ((y >> 1) << 3) | (x >> 3), (x >> 1) & 3
+
+
+# Slots that a block shares with the block below it or behind it (y - 1)
+SHARED_SLOTS = {"below": (0, 1, 4, 6), "behind": (0, 2, 8, 9)}
+GATHER_SLOTS = {0: ((0, "below"), (1, "below"), (0, "behind"), (2, "behind")),
+                1: ((4, "below"), (6, "below")),
+                2: ((8, "behind"), (9, "behind"))}
+
+
+def block_voxels(values, residual, edge):
+    slots = [(0, 0)] * model.SLOTS
+    for s, value in values.items():
+        slots[s] = (1, value)
+    record = model.make_record(0, 0, 0, slots, residual)
+    return model.covered_voxels(model.block_geometry(record, model.EdgeStore()), edge)
+
+
+def flip_sensitive(values, residual, slot, edge):
+    # Bits of one vertex value whose inversion changes the block's voxels
+    good = block_voxels(values, residual, edge)
+    bits = 0
+    for bit in range(8):
+        changed = dict(values)
+        changed[slot] ^= 1 << bit
+        if block_voxels(changed, residual, edge) != good:
+            bits |= 1 << bit
+    return bits
+
+
+class Placement:
+    """Block positions with no edge shared except between named partners."""
+
+    def __init__(self):
+        self.blocks = set()
+
+    def free(self, position, partners=()):
+        bx, by, bz = position
+        if not (0 <= bx <= 62 and 0 <= by <= 62 and 0 <= bz < 1024):
+            return False
+        for dz in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    near = (bx + dx, by + dy, bz + dz)
+                    if near in self.blocks and near not in partners:
+                        return False
+        return True
+
+    def add(self, position):
+        self.blocks.add(position)
+
+
+def place_group(placement, rng, slot, share, parity, byte, start):
+    # Find B, its writer W and the block A that stands just before B in the
+    # stream and merges into the same bank at another word, in the first
+    # layers from start that fit
+    axis, (ox, oy, oz) = model.slot_corner(slot)
+    for bz in range(start + (share == "below"), 1024):
+        if (bz + oz) % 2 != parity[2]:
+            continue
+        rows = [by for by in range(1, 63) if (by + oy) % 2 == parity[1]]
+        columns = [8 * k + 2 * byte + parity[0] - ox for k in range(1, 8)]
+        rng.shuffle(rows)
+        rng.shuffle(columns)
+        for by in rows:
+            for bx in columns:
+                b = (bx, by, bz)
+                a = (bx - 8, by, bz)
+                w = (bx, by, bz - 1) if share == "below" else (bx, by - 1, bz)
+                if not (placement.free(b, (w,)) and placement.free(w, (b,)) and placement.free(a)):
+                    continue
+                for p in (a, b, w):
+                    placement.add(p)
+                return a, b, w
+    raise RuntimeError(f"no room for a gather through slot {slot}")
+
+
+def case_deferred_e4(rng):
+    # Each group is a writer W, a block A with one new vertex in the bank of
+    # W's vertex at another word, then B, which gathers W's vertex. The write
+    # port commits A's entry in B's G1 cycle, so B's read of that bank is
+    # delayed to G4. Every bank and byte place is read once, and B is drawn
+    # until inverting any one bit of the value moves a voxel. Groups take
+    # layers of their own, so that they follow each other in the stream.
+    edge = 4
+    field = TableField()
+    placement = Placement()
+    residual_of = {}
+    groups = []
+    start = 0
+    weakest = 8
+    for bank in range(24):
+        axis = bank // 8
+        parity = ((bank >> 2) & 1, (bank >> 1) & 1, bank & 1)
+        for byte in range(4):
+            slot, share = GATHER_SLOTS[axis][(bank + byte) % len(GATHER_SLOTS[axis])]
+            a, b, w = place_group(placement, rng, slot, share, parity, byte, start)
+            start = b[2] + 1
+            pool = [s for s in range(model.SLOTS) if s != slot and s not in SHARED_SLOTS[share]]
+            value = rng.randint(0, 255)
+            best = None
+            for _ in range(4000):
+                values = {s: rng.randint(0, 255) for s in rng.sample(pool, 2)}
+                values[slot] = value
+                residual = rng.randint(-40, 40)
+                bits = flip_sensitive(values, residual, slot, edge)
+                if best is None or bin(bits).count("1") > bin(best[2]).count("1"):
+                    best = (values, residual, bits)
+                if bits == 0xFF:
+                    break
+            values, residual, bits = best
+            weakest = min(weakest, bin(bits).count("1"))
+            for s, v in values.items():
+                field.table[model.slot_edge(s, *b)] = v
+            shared = model.slot_edge(slot, *b)
+            moved = (shared[0], shared[1] - 8, shared[2], shared[3])
+            field.table[moved] = rng.randint(0, 255)
+            residual_of[b] = residual
+            groups.append((a, b, w, slot, shared, moved))
+
+    blocks = raster([p for group in groups for p in group[:3]])
+    records = encode(blocks, field, rng, residuals=[residual_of.get(p, 0) for p in blocks])
+    check_deferred_groups(blocks, records, groups)
+    print(f"  deferred_e4: {len(groups)} groups, at least {weakest} of 8 bits seen in every group")
+    settings = model.Settings(0, 0x2000, 0x3000, 0x4000, 64, 64)
+    return settings, records
+
+
+def check_deferred_groups(blocks, records, groups):
+    # Each B must follow its A directly, gather only the shared vertex, and
+    # find the bank's buffer entry holding another word
+    index = {p: i for i, p in enumerate(blocks)}
+    last_word = {}
+    entry_at = {}
+    for position, word in zip(blocks, records):
+        record = model.parse_record(word)
+        entry_at[position] = dict(last_word)
+        for s, (kind, _) in enumerate(record.slots):
+            place = bank_place(model.slot_edge(s, *position))
+            if kind == 1 and place is not None:
+                last_word[place[0]] = place[1]
+    for a, b, w, slot, shared, moved in groups:
+        kinds = [kind for kind, _ in model.parse_record(records[index[b]]).slots]
+        bank, word, _ = bank_place(shared)
+        if index[a] != index[b] - 1 or kinds[slot] != 2 or kinds.count(2) != 1:
+            raise RuntimeError(f"group at {b} is not a single gather right after its A")
+        if sum(k in (1, 2) for k in kinds) < 3 or entry_at[b].get(bank) == word:
+            raise RuntimeError(f"group at {b} would gather through the bypass")
+        for position, edge_key in ((a, moved), (w, shared)):
+            present = [model.slot_edge(s, *position) for s, (kind, _) in
+                       enumerate(model.parse_record(records[index[position]]).slots) if kind in (1, 2)]
+            if present != [edge_key]:
+                raise RuntimeError(f"block {position} holds {present}, not just {edge_key}")
+
+
 CASES = {
     "workload_e8": case_workload_e8,
     "frontend_e4": case_frontend_e4,
@@ -458,6 +620,7 @@ CASES = {
     "far_rows": case_far_rows,
     "divide_e16": case_divide_e16,
     "angle_e8": case_angle_e8,
+    "deferred_e4": case_deferred_e4,
 }
 
 
