@@ -1379,6 +1379,7 @@ module trisoup_recon_tb;
       "e16": test_e16();
       "degenerate": begin
         run_case("degenerate");
+        run_case("offset_e4", 16'h0abc, 16'h0def, 16'h0123);
         ready_mode = 1;
         run_case("same_bank", 16'hfffc, 16'h0000, 16'h0004);
       end

@@ -607,6 +607,114 @@ def check_deferred_groups(blocks, records, groups):
                 raise RuntimeError(f"block {position} holds {present}, not just {edge_key}")
 
 
+# Distances to the centroid
+
+def distance_angle(vertex, center, axis, component, bit):
+    # Pseudo-angle with one bit of |du| (component 0) or |dv| (1) inverted,
+    # the signs of du and dv left as they are
+    u = (axis + 1) % 3
+    v = (axis + 2) % 3
+    du = vertex[u] - center[u]
+    dv = vertex[v] - center[v]
+    size = [abs(du), abs(dv)]
+    size[component] ^= 1 << bit
+    if du > 0 and dv >= 0:
+        q, t = 0, size[1]
+    elif du <= 0 and dv > 0:
+        q, t = 1, size[0]
+    elif du < 0 and dv <= 0:
+        q, t = 2, size[1]
+    else:
+        q, t = 3, size[0]
+    if size[0] + size[1] == 0:
+        return 0
+    # A wrong distance can make t equal to the sum, and eight quotient bits hold 255 at most
+    return 256 * q + min(255, (256 * t) // (size[0] + size[1]))
+
+
+def distance_targets(record, edge, bit):
+    # (slot, dominant axis, component, offset >= 0) places where the bit moves a voxel
+    block = model.block_geometry(record, model.EdgeStore())
+    found = set()
+    if not block.triangles:
+        return found, 0
+    good = None
+    u = (block.axis + 1) % 3
+    v = (block.axis + 2) % 3
+    for k, slot in enumerate(block.slots):
+        vertex = block.vertices[k]
+        offsets = (vertex[u] - block.center[u], vertex[v] - block.center[v])
+        for component in (0, 1):
+            angles = list(block.angles)
+            angles[k] = distance_angle(vertex, block.center, block.axis, component, bit)
+            order = sorted(range(len(block.slots)), key=lambda i: (angles[i], block.slots[i]))
+            if [block.slots[i] for i in order] == block.order:
+                continue
+            ring = [block.vertices[i] for i in order]
+            fan = [model.Triangle(block.center, ring[i], ring[(i + 1) % len(ring)], None)
+                   for i in range(len(ring))]
+            if good is None:
+                good = model.covered_voxels(block, edge)
+            if model.covered_voxels(block._replace(triangles=fan), edge) != good:
+                found.add((slot, block.axis, component, offsets[component] >= 0))
+    return found, len(block.triangles)
+
+
+def plane_record(rng):
+    # Vertices where a random plane, nearly normal to a random axis, crosses the edges
+    axis = rng.randrange(3)
+    normal = [rng.uniform(-0.7, 0.7) for _ in range(3)]
+    normal[axis] = rng.choice((-1, 1))
+    level = rng.uniform(0.1, 0.9) * sum(abs(n) for n in normal) + sum(min(0, n) for n in normal)
+    slots = [(0, 0)] * model.SLOTS
+    for s in range(model.SLOTS):
+        edge_axis, corner = model.slot_corner(s)
+        end = list(corner)
+        end[edge_axis] = 1
+        f0 = sum(n * c for n, c in zip(normal, corner)) - level
+        f1 = sum(n * c for n, c in zip(normal, end)) - level
+        if (f0 > 0) != (f1 > 0):
+            slots[s] = (1, max(0, min(255, int(f0 / (f0 - f1) * 256))))
+    if rng.random() < 0.3:
+        s = rng.randrange(model.SLOTS)
+        slots[s] = (0, 0) if slots[s][0] else (1, rng.randint(0, 255))
+    return model.make_record(0, 0, 0, slots, rng.randint(-40, 40))
+
+
+def case_offset_e4(rng):
+    # Keep few blocks that between them reorder the fan for an inverted bit 6
+    # of either distance of every slot, under every dominant axis, on both
+    # sides of the centroid where that is possible
+    edge = 4
+    candidates = []
+    reachable = set()
+    for _ in range(20000):
+        if rng.random() < 0.8:
+            record = plane_record(rng)
+        else:
+            record = random_record(rng, (0, 0, 0), 3, 9)
+        found, triangles = distance_targets(record, edge, 6)
+        if found:
+            candidates.append((found, triangles, record))
+            reachable |= found
+
+    left = set(reachable)
+    chosen = []
+    while left:
+        best = max(candidates, key=lambda c: (len(c[0] & left), -c[1]))
+        chosen.append(best[2])
+        left -= best[0]
+
+    records = []
+    positions = iter(isolated_positions(1024, bz=9))
+    for record in chosen:
+        parsed = model.parse_record(record)
+        records.append(model.make_record(*next(positions), parsed.slots, parsed.residual))
+    print(f"  offset_e4: {len(records)} blocks cover {len(reachable)} of 144 places")
+    settings = model.Settings(0, 0x5000, 0x6000, 0x7000, 64, 64)
+    return settings, records
+
+
 CASES = {
     "workload_e8": case_workload_e8,
     "frontend_e4": case_frontend_e4,
@@ -621,6 +729,7 @@ CASES = {
     "divide_e16": case_divide_e16,
     "angle_e8": case_angle_e8,
     "deferred_e4": case_deferred_e4,
+    "offset_e4": case_offset_e4,
 }
 
 
