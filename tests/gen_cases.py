@@ -445,6 +445,276 @@ def case_angle_e8(rng):
     return settings, records
 
 
+# Deferred gathers
+
+def bank_place(key):
+    # Bank, word and byte of an edge, or None on the far faces
+    axis, x, y, z = key
+    if x >= 64 or y >= 64:
+        return None
+    return 8 * axis + 4 * (x & 1) + 2 * (y & 1) + (z & 1), ((y >> 1) << 3) | (x >> 3), (x >> 1) & 3
+
+
+# Slots that a block shares with the block below it or behind it (y - 1)
+SHARED_SLOTS = {"below": (0, 1, 4, 6), "behind": (0, 2, 8, 9)}
+GATHER_SLOTS = {0: ((0, "below"), (1, "below"), (0, "behind"), (2, "behind")),
+                1: ((4, "below"), (6, "below")),
+                2: ((8, "behind"), (9, "behind"))}
+
+
+def block_voxels(values, residual, edge):
+    slots = [(0, 0)] * model.SLOTS
+    for s, value in values.items():
+        slots[s] = (1, value)
+    record = model.make_record(0, 0, 0, slots, residual)
+    return model.covered_voxels(model.block_geometry(record, model.EdgeStore()), edge)
+
+
+def flip_sensitive(values, residual, slot, edge):
+    # Bits of one vertex value whose inversion changes the block's voxels
+    good = block_voxels(values, residual, edge)
+    bits = 0
+    for bit in range(8):
+        changed = dict(values)
+        changed[slot] ^= 1 << bit
+        if block_voxels(changed, residual, edge) != good:
+            bits |= 1 << bit
+    return bits
+
+
+class Placement:
+    """Block positions with no edge shared except between named partners."""
+
+    def __init__(self):
+        self.blocks = set()
+
+    def free(self, position, partners=()):
+        bx, by, bz = position
+        if not (0 <= bx <= 62 and 0 <= by <= 62 and 0 <= bz < 1024):
+            return False
+        for dz in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    near = (bx + dx, by + dy, bz + dz)
+                    if near in self.blocks and near not in partners:
+                        return False
+        return True
+
+    def add(self, position):
+        self.blocks.add(position)
+
+
+def place_group(placement, rng, slot, share, parity, byte, start):
+    # Find B, its writer W and the block A that stands just before B in the
+    # stream and merges into the same bank at another word, in the first
+    # layers from start that fit
+    axis, (ox, oy, oz) = model.slot_corner(slot)
+    for bz in range(start + (share == "below"), 1024):
+        if (bz + oz) % 2 != parity[2]:
+            continue
+        rows = [by for by in range(1, 63) if (by + oy) % 2 == parity[1]]
+        columns = [8 * k + 2 * byte + parity[0] - ox for k in range(1, 8)]
+        rng.shuffle(rows)
+        rng.shuffle(columns)
+        for by in rows:
+            for bx in columns:
+                b = (bx, by, bz)
+                a = (bx - 8, by, bz)
+                w = (bx, by, bz - 1) if share == "below" else (bx, by - 1, bz)
+                if not (placement.free(b, (w,)) and placement.free(w, (b,)) and placement.free(a)):
+                    continue
+                for p in (a, b, w):
+                    placement.add(p)
+                return a, b, w
+    raise RuntimeError(f"no room for a gather through slot {slot}")
+
+
+def case_deferred_e4(rng):
+    # Each group is a writer W, a block A with one new vertex in the bank of
+    # W's vertex at another word, then B, which gathers W's vertex. The write
+    # port commits A's entry in B's G1 cycle, so B's read of that bank is
+    # delayed to G4. Every bank and byte place is read once, and B is drawn
+    # until inverting any one bit of the value moves a voxel. Groups take
+    # layers of their own, so that they follow each other in the stream.
+    edge = 4
+    field = TableField()
+    placement = Placement()
+    residual_of = {}
+    groups = []
+    start = 0
+    weakest = 8
+    for bank in range(24):
+        axis = bank // 8
+        parity = ((bank >> 2) & 1, (bank >> 1) & 1, bank & 1)
+        for byte in range(4):
+            slot, share = GATHER_SLOTS[axis][(bank + byte) % len(GATHER_SLOTS[axis])]
+            a, b, w = place_group(placement, rng, slot, share, parity, byte, start)
+            start = b[2] + 1
+            pool = [s for s in range(model.SLOTS) if s != slot and s not in SHARED_SLOTS[share]]
+            value = rng.randint(0, 255)
+            best = None
+            for _ in range(4000):
+                values = {s: rng.randint(0, 255) for s in rng.sample(pool, 2)}
+                values[slot] = value
+                residual = rng.randint(-40, 40)
+                bits = flip_sensitive(values, residual, slot, edge)
+                if best is None or bin(bits).count("1") > bin(best[2]).count("1"):
+                    best = (values, residual, bits)
+                if bits == 0xFF:
+                    break
+            values, residual, bits = best
+            weakest = min(weakest, bin(bits).count("1"))
+            for s, v in values.items():
+                field.table[model.slot_edge(s, *b)] = v
+            shared = model.slot_edge(slot, *b)
+            moved = (shared[0], shared[1] - 8, shared[2], shared[3])
+            field.table[moved] = rng.randint(0, 255)
+            residual_of[b] = residual
+            groups.append((a, b, w, slot, shared, moved))
+
+    blocks = raster([p for group in groups for p in group[:3]])
+    records = encode(blocks, field, rng, residuals=[residual_of.get(p, 0) for p in blocks])
+    check_deferred_groups(blocks, records, groups)
+    print(f"  deferred_e4: {len(groups)} groups, at least {weakest} of 8 bits seen in every group")
+    settings = model.Settings(0, 0x2000, 0x3000, 0x4000, 64, 64)
+    return settings, records
+
+
+def check_deferred_groups(blocks, records, groups):
+    # Each B must follow its A directly, gather only the shared vertex, and
+    # find the bank's buffer entry holding another word
+    index = {p: i for i, p in enumerate(blocks)}
+    last_word = {}
+    entry_at = {}
+    for position, word in zip(blocks, records):
+        record = model.parse_record(word)
+        entry_at[position] = dict(last_word)
+        for s, (kind, _) in enumerate(record.slots):
+            place = bank_place(model.slot_edge(s, *position))
+            if kind == 1 and place is not None:
+                last_word[place[0]] = place[1]
+    for a, b, w, slot, shared, moved in groups:
+        kinds = [kind for kind, _ in model.parse_record(records[index[b]]).slots]
+        bank, word, _ = bank_place(shared)
+        if index[a] != index[b] - 1 or kinds[slot] != 2 or kinds.count(2) != 1:
+            raise RuntimeError(f"group at {b} is not a single gather right after its A")
+        if sum(k in (1, 2) for k in kinds) < 3 or entry_at[b].get(bank) == word:
+            raise RuntimeError(f"group at {b} would gather through the bypass")
+        for position, edge_key in ((a, moved), (w, shared)):
+            present = [model.slot_edge(s, *position) for s, (kind, _) in
+                       enumerate(model.parse_record(records[index[position]]).slots) if kind in (1, 2)]
+            if present != [edge_key]:
+                raise RuntimeError(f"block {position} holds {present}, not just {edge_key}")
+
+
+# Distances to the centroid
+
+def distance_angle(vertex, center, axis, component, bit):
+    # Pseudo-angle with one bit of |du| (component 0) or |dv| (1) inverted,
+    # the signs of du and dv left as they are
+    u = (axis + 1) % 3
+    v = (axis + 2) % 3
+    du = vertex[u] - center[u]
+    dv = vertex[v] - center[v]
+    size = [abs(du), abs(dv)]
+    size[component] ^= 1 << bit
+    if du > 0 and dv >= 0:
+        q, t = 0, size[1]
+    elif du <= 0 and dv > 0:
+        q, t = 1, size[0]
+    elif du < 0 and dv <= 0:
+        q, t = 2, size[1]
+    else:
+        q, t = 3, size[0]
+    if size[0] + size[1] == 0:
+        return 0
+    # A wrong distance can make t equal to the sum, and eight quotient bits hold 255 at most
+    return 256 * q + min(255, (256 * t) // (size[0] + size[1]))
+
+
+def distance_targets(record, edge, bit):
+    # (slot, dominant axis, component, offset >= 0) places where the bit moves a voxel
+    block = model.block_geometry(record, model.EdgeStore())
+    found = set()
+    if not block.triangles:
+        return found, 0
+    good = None
+    u = (block.axis + 1) % 3
+    v = (block.axis + 2) % 3
+    for k, slot in enumerate(block.slots):
+        vertex = block.vertices[k]
+        offsets = (vertex[u] - block.center[u], vertex[v] - block.center[v])
+        for component in (0, 1):
+            angles = list(block.angles)
+            angles[k] = distance_angle(vertex, block.center, block.axis, component, bit)
+            order = sorted(range(len(block.slots)), key=lambda i: (angles[i], block.slots[i]))
+            if [block.slots[i] for i in order] == block.order:
+                continue
+            ring = [block.vertices[i] for i in order]
+            fan = [model.Triangle(block.center, ring[i], ring[(i + 1) % len(ring)], None)
+                   for i in range(len(ring))]
+            if good is None:
+                good = model.covered_voxels(block, edge)
+            if model.covered_voxels(block._replace(triangles=fan), edge) != good:
+                found.add((slot, block.axis, component, offsets[component] >= 0))
+    return found, len(block.triangles)
+
+
+def plane_record(rng):
+    # Vertices where a random plane, nearly normal to a random axis, crosses the edges
+    axis = rng.randrange(3)
+    normal = [rng.uniform(-0.7, 0.7) for _ in range(3)]
+    normal[axis] = rng.choice((-1, 1))
+    level = rng.uniform(0.1, 0.9) * sum(abs(n) for n in normal) + sum(min(0, n) for n in normal)
+    slots = [(0, 0)] * model.SLOTS
+    for s in range(model.SLOTS):
+        edge_axis, corner = model.slot_corner(s)
+        end = list(corner)
+        end[edge_axis] = 1
+        f0 = sum(n * c for n, c in zip(normal, corner)) - level
+        f1 = sum(n * c for n, c in zip(normal, end)) - level
+        if (f0 > 0) != (f1 > 0):
+            slots[s] = (1, max(0, min(255, int(f0 / (f0 - f1) * 256))))
+    if rng.random() < 0.3:
+        s = rng.randrange(model.SLOTS)
+        slots[s] = (0, 0) if slots[s][0] else (1, rng.randint(0, 255))
+    return model.make_record(0, 0, 0, slots, rng.randint(-40, 40))
+
+
+def case_offset_e4(rng):
+    # Keep few blocks that between them reorder the fan for an inverted bit 6
+    # of either distance of every slot, under every dominant axis, on both
+    # sides of the centroid where that is possible
+    edge = 4
+    candidates = []
+    reachable = set()
+    for _ in range(20000):
+        if rng.random() < 0.8:
+            record = plane_record(rng)
+        else:
+            record = random_record(rng, (0, 0, 0), 3, 9)
+        found, triangles = distance_targets(record, edge, 6)
+        if found:
+            candidates.append((found, triangles, record))
+            reachable |= found
+
+    left = set(reachable)
+    chosen = []
+    while left:
+        best = max(candidates, key=lambda c: (len(c[0] & left), -c[1]))
+        chosen.append(best[2])
+        left -= best[0]
+
+    records = []
+    positions = iter(isolated_positions(1024, bz=9))
+    for record in chosen:
+        parsed = model.parse_record(record)
+        records.append(model.make_record(*next(positions), parsed.slots, parsed.residual))
+    print(f"  offset_e4: {len(records)} blocks cover {len(reachable)} of 144 places")
+    settings = model.Settings(0, 0x5000, 0x6000, 0x7000, 64, 64)
+    return settings, records
+
+
 CASES = {
     "workload_e8": case_workload_e8,
     "frontend_e4": case_frontend_e4,
@@ -458,6 +728,8 @@ CASES = {
     "far_rows": case_far_rows,
     "divide_e16": case_divide_e16,
     "angle_e8": case_angle_e8,
+    "deferred_e4": case_deferred_e4,
+    "offset_e4": case_offset_e4,
 }
 
 
