@@ -15,7 +15,7 @@ trisoup_recon. The design, its clocking and its power grid are described in
 the specification (Trisoup reconstructor ``trisoup_recon``).
 
 Figures that depend on the layout are given in tables, each with the run
-that produced it. Run 13 is the layout built from commit a869af7, and
+that produced it. Run 15 is the layout that ``make signoff`` built, and
 ``make port-report`` measures its pins, clock arrivals, port slacks and scan
 chains.
 
@@ -114,7 +114,7 @@ east on the south edge. The groups follow each other in the order of the
 table. The function of each port is given in the document Interface of
 trisoup_recon, section Ports.
 
-Run 13 layout (make port-report), pins read from the final DEF, with
+Run 15 layout (make port-report), pins read from the final DEF, with
 positions at pin centres:
 
 ======  ===============================================  =====  ====================  ==========
@@ -155,7 +155,7 @@ delay below. A neighbour clocked later than that mean loses the difference
 from its share of the budget, and one clocked earlier loses it from the hold
 margins given in `Hold at the ports`_.
 
-Run 13 layout (make port-report), clock arrival at the register clock pins
+Run 15 layout (make port-report), clock arrival at the register clock pins
 after the clock tree, midway between early and late, from the extracted
 SPEF. Each corner and mode was timed in a session of its own, with the
 functional SDC and, for the rows marked shift, the shift SDC. The rows of a
@@ -164,24 +164,24 @@ port group give the registers that its paths start or end at.
 =============================  ======================  ======================
 Registers                      SS, mean (min to max)   FF, mean (min to max)
 =============================  ======================  ======================
-every ``clk`` register         253.0 (247.1 to 269.6)  150.2 (145.0 to 163.1)
-every ``apb_pclk`` register    143.7 (142.3 to 144.9)  84.4 (82.3 to 86.1)
-record inputs, registers       258.8 (250.9 to 265.1)  154.8 (147.9 to 160.8)
-record inputs, buffer macros   277.1 (272.9 to 280.9)  164.3 (161.2 to 167.1)
-``s_axis_tready``              250.9                   147.9
-point outputs                  252.8 (250.4 to 254.3)  151.0 (149.0 to 152.4)
-``m_axis_tready``              252.1 (251.3 to 252.8)  150.3 (149.7 to 150.6)
-``scan_in`` (shift)            253.5 (249.3 to 264.6)  150.9 (148.9 to 160.2)
-``scan_out`` (shift)           254.0 (247.8 to 263.3)  151.4 (148.3 to 156.1)
-APB inputs                     143.6 (142.3 to 144.3)  84.1 (82.3 to 85.1)
-APB outputs                    143.9 (143.4 to 144.2)  84.7 (84.2 to 84.9)
-APB inputs (shift)             248.8 (247.6 to 249.5)  149.7 (148.0 to 150.7)
-APB outputs (shift)            249.1 (248.7 to 249.4)  150.3 (149.8 to 150.5)
+every ``clk`` register         280.6 (269.8 to 296.1)  164.1 (156.3 to 174.6)
+every ``apb_pclk`` register    154.4 (152.1 to 158.8)  87.8 (86.0 to 92.2)
+record inputs, registers       280.5 (275.5 to 282.4)  163.1 (161.3 to 165.4)
+record inputs, buffer macros   298.6 (294.0 to 302.5)  171.6 (167.0 to 174.9)
+``s_axis_tready``              280.4                   161.5
+point outputs                  278.7 (275.7 to 280.4)  163.1 (161.1 to 164.6)
+``m_axis_tready``              278.1 (276.4 to 279.0)  162.7 (162.1 to 163.3)
+``scan_in`` (shift)            281.0 (276.0 to 287.4)  164.3 (161.1 to 170.3)
+``scan_out`` (shift)           281.4 (275.3 to 289.9)  165.4 (161.0 to 170.7)
+APB inputs                     154.4 (152.5 to 155.7)  87.6 (86.0 to 88.9)
+APB outputs                    154.4 (152.5 to 155.5)  87.6 (86.0 to 88.9)
+APB inputs (shift)             275.4 (273.5 to 276.8)  159.8 (158.2 to 161.1)
+APB outputs (shift)            275.4 (273.5 to 276.6)  159.8 (158.2 to 161.1)
 =============================  ======================  ======================
 
 All times are in ps from the edge at the pin. The record buffer's write
-clock pins (``wclk`` of the four register files) arrive 20 to 28 ps after
-the mean at SS (run 13), so the record data into the macros has less setup
+clock pins (``wclk`` of the four register files) arrive 13 to 22 ps after
+the mean at SS (run 15), so the record data into the macros has less setup
 margin than the rest of the port. The rows for every ``clk`` and
 ``apb_pclk`` register leave out the macros, whose clock pins are given with
 their port group. In shift the control
@@ -226,21 +226,21 @@ The block was also timed with these conditions, which the chip must keep:
 Margins at the ports
 --------------------
 
-Run 13 layout (make port-report), worst slack of each port group with the
+Run 15 layout (make port-report), worst slack of each port group with the
 budgets above, from the extracted SPEF at each corner. The scan ports are
 given in shift, the rest in func.
 
 =====================  ==========  ==========  ==========  ==========
 Ports                  Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-record inputs          23.6        67.0        192.2       15.2
-``s_axis_tready``      113.9       184.5       246.2       102.8
-point outputs          53.6        66.6        178.9       37.1
-``m_axis_tready``      56.4        79.6        188.4       33.4
-APB inputs             4279.1      62.9        4750.9      24.3
-APB outputs            4943.3      146.8       5084.6      70.6
-``scan_in``            7714.0      43.0        7841.7      16.0
-``scan_out``           7675.4      111.5       7813.1      65.3
+record inputs          5.8         34.2        187.1       21.9
+``s_axis_tready``      158.4       194.0       255.9       91.0
+point outputs          35.2        71.9        159.4       30.1
+``m_axis_tready``      68.2        64.0        201.0       27.2
+APB inputs             4338.5      52.0        4781.3      24.4
+APB outputs            4927.5      120.6       5068.5      58.4
+``scan_in``            7599.7      45.1        7800.6      14.6
+``scan_out``           7654.3      102.1       7784.5      51.7
 =====================  ==========  ==========  ==========  ==========
 
 Slacks are in ps. The record inputs have the least setup margin at SS. They
@@ -254,20 +254,20 @@ Every input was timed for hold with a minimum input delay of 0, counted from
 the block's mean clock arrival. A signal at an input must therefore not
 change before the block's registers are clocked. This holds for a neighbour
 register whose clock is balanced to the block's mean arrival, and the hold
-slacks above give what is left at FF. In run 13 the least is 15.2 ps on
-the record data into the record buffer and 16.0 ps on the scan inputs.
+slacks above give what is left at FF. In run 15 the least is 14.6 ps on
+the scan inputs and 21.9 ps on the record data into the record buffer.
 
 The scan inputs need care in the chip, because they are driven from the
 tester or a test controller and not from a balanced neighbour. In shift, the
 data at ``scan_in`` must arrive no earlier than the block's mean clock
-arrival of the same edge (150 ps after the ``clk`` pin at FF, run 13), so
+arrival of the same edge (164 ps after the ``clk`` pin at FF, run 15), so
 add hold delay on the chip's side where its scan path is shorter than its
 clock path to the block.
 
 Every output was timed with a minimum output delay of 0. An output changes
 roughly the hold slack above plus the 8 ps hold uncertainty after the
-block's mean clock arrival, or later (about 45 ps at FF on the point port
-in run 13). The chip's receiving register must meet its own hold with that.
+block's mean clock arrival, or later (about 38 ps at FF on the point port
+in run 15). The chip's receiving register must meet its own hold with that.
 
 Exceptions outside the Liberty models
 -------------------------------------
@@ -284,7 +284,7 @@ and ``scan_en`` (0 in func, 1 in shift)  ``test_mode`` and ``scan_en`` at 0, and
                                          models with both at 1. Neither pin has a timing
                                          arc in any model.
 ``set_max_delay 2000 -from scan_in*``    In func, the chain whose first flop is in the
-``-to [get_clocks apb_pclk]``            control domain (``scan_in[10]`` in run 13) has a
+``-to [get_clocks apb_pclk]``            control domain (``scan_in[9]`` in run 15) has a
                                          setup arc against ``apb_pclk``. Declare the
                                          scan inputs false paths in func, or give them the
                                          same 2 ns bound.
@@ -299,9 +299,9 @@ and ``set_false_path -hold`` between     inside the block. Declare the two clock
 =======================================  ===================================================
 
 The block has no multicycle paths. ``scan_en`` has no timed path in either
-mode, because each mode holds it constant. In run 13 (make port-report, with
-the case on ``scan_en`` lifted) it reaches its farthest scan flop 2.16 ns
-(SS) and 1.04 ns (FF) after it changes at the pin. Switch it only while
+mode, because each mode holds it constant. In run 15 (make port-report, with
+the case on ``scan_en`` lifted) it reaches its farthest scan flop 1.80 ns
+(SS) and 0.89 ns (FF) after it changes at the pin. Switch it only while
 ``clk`` is stopped or at least one shift cycle (10 ns) ahead of the first
 edge that uses it.
 
@@ -365,7 +365,7 @@ data inverts at every stage, and a chain of odd length returns the shifted
 stream inverted. No chain ends on a synchronizer stage or in the control
 domain.
 
-Run 13 layout (make port-report). Each chain was followed in the routed
+Run 15 layout (make port-report). Each chain was followed in the routed
 netlist from its ``scan_out`` back to its ``scan_in``, and it inverts where
 the count of its flops and inverters is odd. The last column gives the
 domain of the chain's first flop in func. The scan pins are on M5 on the
@@ -376,24 +376,24 @@ Chain  Flops     Inverts    ``scan_in`` x (um)    ``scan_out`` x (um)   First fl
 =====  ========  =========  ====================  ====================  =========
 0      1,330     no         191.724               193.260               clk
 1      1,331     yes        191.820               193.356               clk
-2      1,330     no         191.916               193.452               clk
-3      1,331     yes        192.012               193.548               clk
-4      1,330     no         192.108               193.644               clk
+2      1,331     yes        191.916               193.452               clk
+3      1,330     no         192.012               193.548               clk
+4      1,331     yes        192.108               193.644               clk
 5      1,331     yes        192.204               193.740               clk
 6      1,330     no         192.300               193.836               clk
 7      1,331     yes        192.396               193.932               clk
 8      1,331     yes        192.492               194.028               clk
-9      1,330     no         192.588               194.124               clk
-10     1,331     yes        192.684               194.220               control
-11     1,330     no         192.780               194.316               clk
-12     1,331     yes        192.876               194.412               clk
-13     1,330     no         192.972               194.508               clk
+9      1,330     no         192.588               194.124               control
+10     1,331     yes        192.684               194.220               clk
+11     1,331     yes        192.780               194.316               clk
+12     1,330     no         192.876               194.412               clk
+13     1,331     yes        192.972               194.508               clk
 14     1,331     yes        193.068               194.604               clk
 15     1,331     yes        193.164               194.700               clk
 =====  ========  =========  ====================  ====================  =========
 
-A shift through every chain takes 1,331 cycles. In run 13 the 16 chains
-hold all 21,289 flops. With four copies the chip has 64 such chains, unless
+A shift through every chain takes 1,331 cycles. In run 15 the 16 chains
+hold all 21,291 flops. With four copies the chip has 64 such chains, unless
 it joins them.
 
 The scan work covers shift only: the scan flops, the 16 chains, the shift
@@ -431,19 +431,19 @@ which have no strap 6.4 um further west). The analysis fed each pad at five poin
 those straps. That gives 28 ``VDD`` and 27 ``VSS`` bumps, with 405 feed
 points on each rail.
 
-Run 13 layout, drop analysis of the sign-off run (power of the workload run
+Run 15 layout, drop analysis of the sign-off run (power of the workload run
 at TT, 0.7 V):
 
 ================================  ==============================================
 Figure                            Value
 ================================  ==============================================
-power, logic                      54.4 mW
+power, logic                      54.9 mW
 power, macros as sign-off counts  245.5 mW (the kit Liberty's internal power plus
                                   the limits' figure at one read per cycle)
 power, macros as estimated by     50.8 mW
 the specification
-power analysed                    299.9 mW, the larger total
-current per rail                  428 mA
+power analysed                    300.3 mW, the larger total
+current per rail                  429 mA
 current per feed point, average   1.06 mA
 current per bump, average         15.3 mA ``VDD``, 15.9 mA ``VSS``
 static drop, ``VDD``              1.41% (9.85 mV)
