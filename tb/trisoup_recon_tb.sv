@@ -262,6 +262,7 @@ module trisoup_recon_tb;
   logic [23:0] stall_keep;
   logic stall_last;
   bit orphan_reported = 1'b0;
+  bit point_hold = 1'b0;
 
   function automatic logic [191:0] kept_bytes(logic [191:0] data, logic [23:0] keep);
     logic [191:0] result;
@@ -493,7 +494,9 @@ module trisoup_recon_tb;
       stall_last = m_axis_tlast;
 
       // Catch a stalled stream
-      if (send_queue.size() == 0 && expected_queue.size() == 0)
+      // A stall that the bench makes itself, by holding m_axis_tready low, is
+      // not counted. The count starts again when the hold ends.
+      if ((send_queue.size() == 0 && expected_queue.size() == 0) || point_hold)
         last_progress_cycle = cycle;
       if (cycle - last_progress_cycle > longint'(STALL_LIMIT)) begin
         fail($sformatf("no progress for %0d cycles: %0d records to offer, %0d blocks outstanding",
@@ -566,19 +569,35 @@ module trisoup_recon_tb;
       end
     end
 
-    m_axis_tready = ready_now();
+    m_axis_tready = point_hold ? 1'b0 : ready_now();
   end
 
   // Watch the control reset
   int apb_reset_edges = 0;
+  bit apb_reset_acted = 1'b0;
+  logic [3:0] apb_reset_history = 4'b1111;
 
   always @(posedge apb_pclk) begin
     if (apb_presetn !== 1'b1)
       apb_reset_edges++;
     else
       apb_reset_edges = 0;
-    if (apb_reset_edges >= 4 && apb_pready !== 1'b0)
-      fail($sformatf("apb_pready is %b in reset", apb_pready));
+    if (apb_reset_edges >= 4) begin
+      apb_reset_acted = 1'b1;
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready is %b in reset", apb_pready));
+    end
+
+    // Check that apb_pready is high only in an access phase
+    if (apb_reset_acted && apb_pready === 1'b1) begin
+      if (apb_psel !== 1'b1)
+        fail("apb_pready is high with apb_psel low");
+      else if (apb_penable !== 1'b1)
+        fail($sformatf("apb_pready is high in the setup phase of an access to %03h", apb_paddr));
+    end
+
+    // Keep apb_presetn as sampled at this edge and the three before
+    apb_reset_history = {apb_reset_history[2:0], apb_presetn !== 1'b1};
   end
 
   // Run one APB access
@@ -600,6 +619,15 @@ module trisoup_recon_tb;
         break;
       if (apb_pready !== 1'b0)
         fail("apb_pready is unknown");
+
+      // Fail on a wait state unless the control reset can still hold pready
+      // low. It can while apb_presetn was low three edges earlier, because the
+      // release takes two synchronizer edges and pready is loaded one edge
+      // before it is sampled. Read the history just after the edge, once the
+      // watcher has shifted it.
+      #0.5;
+      if (apb_reset_history[3] !== 1'b1)
+        fail($sformatf("APB access to %03h: wait state %0d with the control side out of reset", address, waits + 1));
       waits++;
       if (waits > 16) begin
         fail($sformatf("APB access to %03h got no apb_pready", address));
@@ -610,6 +638,8 @@ module trisoup_recon_tb;
     error = apb_pslverr;
     if (apb_pready === 1'b1 && $isunknown(apb_pslverr))
       fail($sformatf("apb_pslverr is unknown at %03h", address));
+    if (waits > 0)
+      $display("APB access to %03h waited %0d cycles for the end of the control reset", address, waits);
     @(negedge apb_pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -919,12 +949,531 @@ module trisoup_recon_tb;
     end
   endtask
 
+  // Model the timing of a few blocks from acceptance to the last triangle word
+  // The model starts from a drained pipeline and takes at most one block per
+  // credit, so that the credits never hold G1. It stops short of a second bank
+  // swap, because the ray array keeps the bank that the first swap hands it
+  // for at least one ray pass per triangle.
+  localparam int TAKE_CYCLES = 2;
+  localparam int TAKE_INTERVAL_MIN = 4;
+  localparam int SORT_CYCLES = 18;
+  localparam int FIRST_WORD_CYCLES = 24;
+  localparam int BANK_WORDS = 64;
+  localparam int BLOCK_WORDS = 12;
+  localparam int SETUP_CREDITS = 4;
+  localparam int LATENCY_BOUND = 42;
+
+  longint model_accepted [$];
+  int model_fresh [$];
+  int model_triangles [$];
+  longint model_take [$];
+  longint model_last_word [$];
+
+  function automatic int block_triangles(int slot, int index);
+    return case_vertices[slot][index] >= 3 ? case_vertices[slot][index] : 0;
+  endfunction
+
+  function automatic bit model_blocks(string what, int ray_cycles);
+    localparam int STAGES = FIRST_WORD_CYCLES - SORT_CYCLES - 1;
+    int blocks;
+    int words [$];
+    int stage [STAGES];
+    int head;
+    int index;
+    int written;
+    int bank_count;
+    int bank_triangles;
+    bit in_block;
+    bit loaded;
+    bit reader_done;
+    bit room_block;
+    bit room_word;
+    longint reader_free;
+    longint now;
+
+    blocks = model_accepted.size();
+    model_take.delete();
+    model_last_word.delete();
+    if (blocks == 0 || blocks > SETUP_CREDITS) begin
+      fail($sformatf("bench: %s: the latency model takes 1 to %0d blocks, not %0d", what, SETUP_CREDITS, blocks));
+      return 1'b0;
+    end
+
+    // Take each block at G1
+    for (int b = 0; b < blocks; b++) begin
+      longint take;
+      take = model_accepted[b] + TAKE_CYCLES;
+      if (b > 0) begin
+        longint after;
+        after = model_take[b - 1] + longint'(model_fresh[b - 1] > TAKE_INTERVAL_MIN ? model_fresh[b - 1] :
+                                             TAKE_INTERVAL_MIN);
+        if (after > take)
+          take = after;
+      end
+      model_take.push_back(take);
+      model_last_word.push_back(-1);
+      words.push_back(model_triangles[b] > 0 ? model_triangles[b] : 1);
+    end
+
+    // Step triangle setup and the bank swap one edge at a time
+    // Setup moves one word a cycle through its stages and holds every word
+    // in them while the word at the buffer is refused.
+    foreach (stage[s])
+      stage[s] = -1;
+    head = 0;
+    index = 0;
+    written = 0;
+    bank_count = 0;
+    bank_triangles = 0;
+    in_block = 1'b0;
+    loaded = 1'b0;
+    reader_done = 1'b1;
+    room_block = 1'b1;
+    room_word = 1'b1;
+    reader_free = 0;
+    now = model_take[0] + SORT_CYCLES;
+    while (written < blocks) begin
+      int word;
+      bit first;
+      bit last;
+      bit swap;
+      bit ready;
+      now++;
+      if (!reader_done && now >= reader_free) begin
+        fail($sformatf("bench: %s: the blocks reach the second bank swap, which the latency model does not cover", what));
+        return 1'b0;
+      end
+      word = stage[STAGES - 1];
+      first = word >= 0 && word % 16 == 0;
+      last = word >= 0 && word % 16 == words[word / 16] - 1;
+      swap = reader_done && loaded && !in_block;
+      ready = !swap && (word < 0 || (first ? room_block : room_word));
+      if (word >= 0 && ready && last) begin
+        model_last_word[word / 16] = now;
+        written++;
+      end
+
+      // Issue the next word of a sorted block
+      if (word < 0 || ready) begin
+        for (int s = STAGES - 1; s > 0; s--)
+          stage[s] = stage[s - 1];
+        stage[0] = -1;
+        if (head < blocks && model_take[head] + SORT_CYCLES < now) begin
+          stage[0] = 16 * head + index;
+          index++;
+          if (index == words[head]) begin
+            head++;
+            index = 0;
+          end
+        end
+      end
+
+      // Fill the write bank and hand it to the ray array
+      if (swap) begin
+        reader_done = 1'b0;
+        reader_free = now + 1 + longint'(bank_triangles > 0 ? bank_triangles - 1 : 0) * longint'(ray_cycles);
+        bank_count = 0;
+        bank_triangles = 0;
+      end else if (word >= 0 && ready) begin
+        bank_count++;
+        if (model_triangles[word / 16] > 0)
+          bank_triangles++;
+        in_block = !last;
+      end
+      loaded = bank_count != 0;
+      room_block = bank_count <= BANK_WORDS - BLOCK_WORDS;
+      room_word = bank_count != BANK_WORDS;
+    end
+    return 1'b1;
+  endfunction
+
+  bit latency_known = 1'b0;
+  logic [15:0] latency_expected = '0;
+
+  // Offer records a fixed number of cycles apart to the drained pipeline and check LATENCY
+  task automatic check_latency(string what, record_ref_t records [$], int spacing, output logic [15:0] value);
+    int first;
+    int last_block;
+    int ray_cycles;
+    int edge_voxels;
+    logic [31:0] data;
+    string line;
+    string reason;
+
+    if (send_queue.size() != 0 || expected_queue.size() != 0)
+      fail($sformatf("bench: %s: %0d records still to offer and %0d blocks in flight", what, send_queue.size(),
+                     expected_queue.size()));
+    if (lanes == 0)
+      read_lanes();
+    edge_voxels = 4 << current_settings.edge_code;
+    ray_cycles = 3 * edge_voxels * edge_voxels / lanes;
+
+    // Offer the records
+    first = accept_log.size();
+    for (int r = 0; r < records.size(); r++) begin
+      if (r > 0 && spacing > 1) begin
+        wait (accept_log.size() == first + r);
+        while (cycle < accept_log[first + r - 1] + longint'(spacing - 1)) begin
+          @(posedge clk);
+          #(quarter_ns);
+        end
+      end
+      send_records(records[r].slot, records[r].index, 1);
+    end
+    wait_drained(what);
+
+    // Derive the latency from the acceptance cycles
+    model_accepted.delete();
+    model_fresh.delete();
+    model_triangles.delete();
+    if (accept_log.size() != first + records.size()) begin
+      fail($sformatf("bench: %s: %0d records accepted, %0d offered", what, accept_log.size() - first, records.size()));
+      return;
+    end
+    for (int r = 0; r < records.size(); r++) begin
+      if (r > 0 && accept_log[first + r] - accept_log[first + r - 1] != longint'(spacing))
+        fail($sformatf("bench: %s: record %0d accepted %0d cycles after the one before, not %0d", what, r,
+                       accept_log[first + r] - accept_log[first + r - 1], spacing));
+      model_accepted.push_back(accept_log[first + r]);
+      model_fresh.push_back(case_new_vertices[records[r].slot][records[r].index]);
+      model_triangles.push_back(block_triangles(records[r].slot, records[r].index));
+    end
+    if (!model_blocks(what, ray_cycles))
+      return;
+    line = "";
+    last_block = -1;
+    for (int b = 0; b < records.size(); b++) begin
+      line = {line, $sformatf(" %0d:%0d/%0d", model_triangles[b], model_take[b] - model_accepted[0],
+                              model_last_word[b] - model_accepted[0])};
+      if (model_triangles[b] > 0)
+        last_block = b;
+    end
+    $display("%s: triangles:G1/last word from the first acceptance%s", what, line);
+    if (last_block >= 0) begin
+      latency_expected = 16'(model_last_word[last_block] - model_accepted[last_block]);
+      latency_known = 1'b1;
+    end else if (!latency_known) begin
+      fail($sformatf("bench: %s: no block with triangles ran before", what));
+    end
+
+    // Read the status once it has caught up
+    #150.0;
+    apb_read(ADDR_LATENCY, data);
+    value = data[15:0];
+    $display("%s: LATENCY reads %0d, derived %0d", what, data, latency_expected);
+    reason = last_block < 0 ? " from the block before, as a block without triangles leaves it" : "";
+    if (data !== {16'h0000, latency_expected})
+      fail($sformatf("%s: LATENCY reads %0d, expected %0d%s", what, data, latency_expected, reason));
+  endtask
+
+  // Check LATENCY on short sequences into the drained front end
+  task automatic check_front_latency();
+    record_ref_t dense [$];
+    record_ref_t sparse [$];
+    record_ref_t entry;
+    logic [15:0] value;
+
+    for (int r = 0; r < case_record_count[0]; r++)
+      if (case_new_vertices[0][r] == 12 && case_vertices[0][r] == 12) begin
+        entry.slot = 0;
+        entry.index = r;
+        dense.push_back(entry);
+      end
+    for (int r = 0; r < case_record_count[1]; r++)
+      if (block_triangles(1, r) == 0 && case_new_vertices[1][r] <= TAKE_INTERVAL_MIN) begin
+        entry.slot = 1;
+        entry.index = r;
+        sparse.push_back(entry);
+      end
+    if (dense.size() < 6 || sparse.size() < 3) begin
+      fail("bench: too few blocks for the latency checks");
+      return;
+    end
+
+    // Hold a block in the record buffer behind one with 12 new vertices
+    check_latency("latency behind a gather", '{dense[0], sparse[0], sparse[1], dense[1]}, 1, value);
+
+    // Meet the bank swap with the first word, then miss it
+    check_latency("latency of a pair back to back", '{dense[2], dense[3]}, 1, value);
+    check_latency("latency of a pair 13 cycles apart", '{dense[4], dense[5]}, 13, value);
+
+    // Leave LATENCY as it was with a block without triangles
+    check_latency("latency after a block without triangles", '{sparse[2]}, 1, value);
+  endtask
+
+  // Read LATENCY in a stream that the ray array cannot keep up with
+  // Blocks with 12 new vertices at edge 4 need 96 ray cycles each but are
+  // offered every 12 cycles, so the record buffer fills and stays full. From
+  // then on every block waits for the 64 takes ahead of it, and each take
+  // shows as an acceptance one cycle later. Blocks without triangles follow
+  // the timed ones to keep the drain short. They reach G1 only after the reads.
+  localparam int STREAM_DENSE = 128;
+  localparam int STREAM_SPACING = 12;
+  localparam int STREAM_READS = 4;
+  localparam int STREAM_GAP_CYCLES = 48;
+  localparam int STREAM_READ_CYCLES = 240;
+  localparam int STREAM_SPREAD = 0;
+
+  task automatic measure_latency_stream();
+    int dense [$];
+    int first;
+    int done;
+    int full;
+    int offered;
+    int count;
+    int taken;
+    longint start;
+    int reads [$];
+    int low;
+    int high;
+    bit reading;
+    logic [31:0] data;
+    string line;
+
+    for (int r = 0; r < case_record_count[0]; r++)
+      if (case_new_vertices[0][r] == 12 && case_vertices[0][r] == 12)
+        dense.push_back(r);
+    if (dense.size() == 0) begin
+      fail("bench: frontend_e4 holds no block with 12 new vertices");
+      return;
+    end
+    first = accept_log.size();
+    done = tlast_log.size();
+    start = cycle;
+    full = -1;
+    offered = 0;
+    reading = 1'b1;
+    fork
+      // Offer one block every STREAM_SPACING cycles and keep one waiting at the full port
+      while (reading) begin
+        if (send_queue.size() < 2) begin
+          if (offered < STREAM_DENSE)
+            send_records(0, dense[offered % dense.size()], 1);
+          else
+            send_records(1, offered % case_record_count[1], 1);
+          offered++;
+        end
+        wait_clk(STREAM_SPACING);
+      end
+
+      // Wait until a block accepted at the full record port has left
+      begin
+        while (full < 0 || tlast_log.size() <= done + full) begin
+          @(posedge clk);
+          #(quarter_ns);
+          for (int i = first; i < accept_log.size() && full < 0; i++)
+            if (held_log[i])
+              full = i - first;
+        end
+
+        // Read in the gaps between groups of takes
+        // LATENCY changes only at a block's last triangle word. With the record
+        // buffer full, each such word frees a credit and a take follows within
+        // one gather interval, so no word is written in a long gap between
+        // acceptances and a read whose status snapshot falls in it is settled.
+        while (reads.size() < STREAM_READS) begin
+          count = accept_log.size();
+          wait (accept_log.size() > count);
+          do begin
+            count = accept_log.size();
+            wait_clk(STREAM_GAP_CYCLES);
+          end while (accept_log.size() != count && held_log[accept_log.size() - 1]);
+          if (!held_log[accept_log.size() - 1]) begin
+            fail($sformatf("bench: latency stream: the record port opened at block %0d", accept_log.size() - 1 - first));
+            break;
+          end
+          wait_clk(STREAM_READ_CYCLES - STREAM_GAP_CYCLES);
+          apb_read(ADDR_LATENCY, data);
+          wait_clk(STREAM_SPACING);
+          if (accept_log.size() != count) begin
+            fail($sformatf("bench: latency stream: a take came within %0d cycles of a group's last one",
+                           STREAM_READ_CYCLES));
+            break;
+          end
+          reads.push_back(int'(data[15:0]));
+        end
+        reading = 1'b0;
+        taken = accept_log.size() - first - RECORD_DEPTH;
+      end
+    join
+    wait_drained($sformatf("latency stream of %0d blocks in %0d cycles", offered, cycle - start));
+    if (taken > STREAM_DENSE)
+      fail($sformatf("bench: latency stream: %0d blocks could have left G1 by the last read, only %0d have triangles",
+                     taken, STREAM_DENSE));
+    for (int r = 0; r < case_record_count[1]; r++)
+      if (block_triangles(1, r) != 0) begin
+        fail($sformatf("bench: record %0d of frontend_e4_sparse has triangles", r));
+        break;
+      end
+
+    // Confirm that the record port stayed shut from the first held record on
+    for (int i = first + full; i < accept_log.size(); i++)
+      if (!held_log[i]) begin
+        fail($sformatf("bench: latency stream: block %0d was accepted at an open record port, after block %0d was held",
+                       i - first, full));
+        break;
+      end
+
+    line = "";
+    low = 0;
+    high = 0;
+    foreach (reads[i]) begin
+      line = {line, $sformatf(" %0d", reads[i])};
+      if (i == 0 || reads[i] < low)
+        low = reads[i];
+      if (i == 0 || reads[i] > high)
+        high = reads[i];
+    end
+    $display("latency stream: record port full from block %0d of %0d, LATENCY reads%s", full, offered, line);
+    if (reads.size() < STREAM_READS)
+      return;
+    $display("FIGURE record_to_triangles_stream_cycles %0d", high);
+    if (high - low > STREAM_SPREAD)
+      fail($sformatf("latency stream: LATENCY reads from %0d to %0d between groups of takes, more than %0d apart", low,
+                     high, STREAM_SPREAD));
+    if (high <= LATENCY_BOUND)
+      fail($sformatf("latency stream: LATENCY reads at most %0d with the record buffer full, within the %0d-cycle bound",
+                     high, LATENCY_BOUND));
+  endtask
+
+  // Let LATENCY wrap on a block held longer than its 16-bit count
+  localparam int WRAP_HOLD_CYCLES = 70000;
+  localparam int WRAP_SHUT_CYCLES = 500;
+  localparam int WRAP_PLACE = 32;
+  localparam int WRAP_WINDOW_LIMIT = 1024;
+
+  // Offer records without triangles until the record port has stayed shut for a while
+  task automatic fill_until_shut(int slot, inout int filler);
+    int shut;
+    int count;
+    shut = 0;
+    while (shut < WRAP_SHUT_CYCLES) begin
+      if (send_queue.size() < 2)
+        send_records(slot, (filler++) % case_record_count[slot], 1);
+      count = accept_log.size();
+      @(posedge clk);
+      #(quarter_ns);
+      shut = accept_log.size() == count ? shut + 1 : 0;
+    end
+  endtask
+
+  task automatic check_latency_wrap();
+    int held_blocks;
+    int place;
+    int filler;
+    int first;
+    int done;
+    int target;
+    longint hold_start;
+    longint release_cycle;
+    longint accepted;
+    longint take;
+    longint low;
+    longint high;
+    longint offset;
+    int triangles;
+    int dense;
+    logic [31:0] data;
+
+    load_case(0, "frontend_e4");
+    load_case(1, "frontend_e4_sparse");
+    dense = -1;
+    for (int r = 0; r < case_record_count[0] && dense < 0; r++)
+      if (case_new_vertices[0][r] == 12 && case_vertices[0][r] == 12)
+        dense = r;
+    if (dense < 0) begin
+      fail("bench: frontend_e4 holds no block with 12 new vertices");
+      return;
+    end
+    triangles = block_triangles(0, dense);
+    for (int r = 0; r < case_record_count[1]; r++)
+      if (block_triangles(1, r) != 0) begin
+        fail($sformatf("bench: record %0d of frontend_e4_sparse has triangles", r));
+        break;
+      end
+    apply_settings(case_settings[0]);
+
+    // Count the records that the pipeline and the record buffer take while the point port is held
+    filler = 0;
+    first = accept_log.size();
+    point_hold = 1'b1;
+    fill_until_shut(1, filler);
+    held_blocks = accept_log.size() - first;
+    point_hold = 1'b0;
+    wait_drained($sformatf("latency wrap: %0d records taken with m_axis_tready low", held_blocks));
+    if (held_blocks < RECORD_DEPTH) begin
+      fail($sformatf("bench: latency wrap: only %0d records taken with m_axis_tready low", held_blocks));
+      return;
+    end
+
+    // Fill again with the timed block in the middle of the record buffer
+    place = held_blocks - WRAP_PLACE;
+    first = accept_log.size();
+    done = tlast_log.size();
+    hold_start = cycle;
+    point_hold = 1'b1;
+    send_records(1, filler, place);
+    filler += place;
+    send_records(0, dense, 1);
+    fill_until_shut(1, filler);
+    if (accept_log.size() <= first + place) begin
+      fail("bench: latency wrap: the timed block was not accepted");
+      point_hold = 1'b0;
+      return;
+    end
+    accepted = accept_log[first + place];
+    $display("latency wrap: block %0d of frontend_e4 accepted at cycle %0d, %0d records behind it", dense, accepted,
+             accept_log.size() - first - place - 1);
+
+    // Hold the point port, then let the timed block's take show at the record port
+    target = accept_log.size();
+    wait_clk(int'(hold_start + longint'(WRAP_HOLD_CYCLES) - cycle));
+    if (accept_log.size() != target)
+      fail($sformatf("bench: latency wrap: %0d records accepted while the point port was held", accept_log.size() - target));
+    release_cycle = cycle;
+    point_hold = 1'b0;
+    $display("latency wrap: m_axis_tready released at cycle %0d", release_cycle);
+    target = first + place + RECORD_DEPTH;
+    while (accept_log.size() <= target) begin
+      if (send_queue.size() < 2)
+        send_records(1, (filler++) % case_record_count[1], 1);
+      @(posedge clk);
+      #(quarter_ns);
+    end
+    wait_drained("latency wrap");
+    check_counters("latency wrap");
+    if (!held_log[target] || accept_log[target] <= release_cycle) begin
+      fail("bench: latency wrap: the take of the timed block did not show at the record port");
+      return;
+    end
+    take = accept_log[target] - 1;
+    if (take - accepted <= 65536)
+      fail($sformatf("bench: latency wrap: the timed block waited only %0d cycles", take - accepted));
+
+    // Check that LATENCY is the wait modulo 2^16 for a last word between its earliest cycle and tlast
+    low = take + FIRST_WORD_CYCLES - 1 + triangles - accepted;
+    high = tlast_log[done + place] - accepted;
+    if (high - low >= WRAP_WINDOW_LIMIT)
+      fail($sformatf("bench: latency wrap: the window of %0d cycles is too wide", high - low + 1));
+    #150.0;
+    apb_read(ADDR_LATENCY, data);
+    offset = (longint'(data) - low) % 65536;
+    if (offset < 0)
+      offset += 65536;
+    $display("latency wrap: waited %0d cycles from acceptance to G1, LATENCY reads %0d, %0d to %0d modulo 65536 expected",
+             take - accepted, data, low % 65536, high % 65536);
+    if (offset > high - low)
+      fail($sformatf("latency wrap: LATENCY reads %0d, expected %0d to %0d (%0d to %0d cycles modulo 65536)", data,
+                     low % 65536, high % 65536, low, high));
+  endtask
+
   // Measure the sustained workload
   task automatic test_workload();
     int twelve;
     int start;
     int last;
-    logic [31:0] data;
+    record_ref_t entry;
+    logic [15:0] value;
     real interval;
 
     read_lanes();
@@ -943,12 +1492,10 @@ module trisoup_recon_tb;
     apply_settings(case_settings[0]);
     if (twelve > 0)
       run_records(0, 0, twelve);
-    run_records(0, twelve, 1);
-    #150.0;
-    apb_read(ADDR_LATENCY, data);
-    $display("FIGURE record_to_triangles_cycles %0d", data[15:0]);
-    if (data[15:0] == 0)
-      fail("LATENCY reads 0 after a block with 12 vertices");
+    entry.slot = 0;
+    entry.index = twelve;
+    check_latency("latency of one block", '{entry}, 1, value);
+    $display("FIGURE record_to_triangles_cycles %0d", value);
 
     // Measure the rate of blocks without triangles
     load_case(1, "frontend_e4_sparse");
@@ -1417,6 +1964,7 @@ module trisoup_recon_tb;
         run_case("layer64_far");
         ready_mode = 0;
         run_case("far_rows", 16'h0000, 16'hff00, 16'h0010);
+        check_latency_wrap();
       end
       "random": begin
         run_case("divide_e16");
@@ -1433,6 +1981,8 @@ module trisoup_recon_tb;
       end
       "frontend": begin
         measure_front_end();
+        check_front_latency();
+        measure_latency_stream();
         offer_mode = 1;
         run_case("frontend_e4", 16'h1234, 16'hfff0, 16'h8001);
         ready_mode = 1;
