@@ -41,10 +41,14 @@ keeps valid and data stable until the beat moves.
 Registers
 =========
 
-The APB slave has no wait states. Read data and ``apb_pready`` come from
-registers, loaded at the end of the setup phase. Byte addresses not listed
-read as zero and answer with ``apb_pslverr`` set. A write to a read-only
-register is ignored and answers with ``apb_pslverr`` set.
+The APB slave has no wait states: ``apb_pready`` is high in the first cycle
+of every access phase and in no other cycle. Read data and ``apb_pready``
+come from registers, loaded at the end of the setup phase. An access that is
+in progress while the control side is in reset waits with ``apb_pready``
+low, and is answered in the first cycle after the reset ends. Byte
+addresses not listed read as zero and answer with ``apb_pslverr`` set. A
+write to a read-only register is ignored and answers with ``apb_pslverr``
+set.
 
 =======  ==========  ====  ==========  ===========================================================
 Offset   Name        Type  Reset       Fields
@@ -58,6 +62,42 @@ Offset   Name        Type  Reset       Fields
 0x018    ORIGIN_Y    RW    0           bits 15:0 frame origin y
 0x01C    ORIGIN_Z    RW    0           bits 15:0 frame origin z
 0x020    LAYER_SIZE  RW    0x4040      bits 6:0 layer width, bits 14:8 layer height, in blocks
-0x024    LATENCY     RO    0           bits 15:0 cycles from acceptance to last triangle written
+0x024    LATENCY     RO    0           bits 15:0 latency of the last block with triangles
 0x028    BLOCKS      RO    0           bits 15:0 records accepted, bits 31:16 blocks sent
 =======  ==========  ====  ==========  ===========================================================
+
+Status registers
+================
+
+``STATUS``, ``LATENCY`` and ``BLOCKS`` are copies of counters and flags in
+the ``clk`` domain. A status handshake refreshes the copies continuously,
+once every six ``apb_pclk`` cycles at the nominal clocks, so a read shows
+the clk side as it was three to nine ``apb_pclk`` cycles before the end of
+the read's setup phase. Wait 100 ns after an event in the ``clk`` domain
+before you read its effect.
+
+==========================  ====================================================================
+Field                       Value
+==========================  ====================================================================
+``STATUS.SETTINGS_VALID``   the clk side holds settings taken from a send since ``rst_n``
+``STATUS.IDLE``             no block is between the record port and the point port
+``STATUS.RANGE_ERROR``      a record since ``rst_n`` had ``bx`` or ``by`` outside the layer size
+``LATENCY``                 for the last block with at least one triangle whose last triangle
+                            was written before the snapshot, the number of ``clk`` cycles from
+                            the edge at which its record was accepted to the edge at which its
+                            last triangle was written, modulo 65,536
+``BLOCKS[15:0]``            records accepted since ``rst_n``, modulo 65,536
+``BLOCKS[31:16]``           blocks sent on the point port (``m_axis_tlast`` beats) since
+                            ``rst_n``, modulo 65,536
+==========================  ====================================================================
+
+``LATENCY`` comes from a 16-bit acceptance stamp that travels with the
+record and a 16-bit cycle counter, and wraps without any sign. A block that
+waits 70,000 cycles, for example behind a stalled point port, reads as
+4,464. A block without triangles leaves ``LATENCY`` unchanged. The
+specification, section Latency, gives the figure for each case.
+
+``rst_n`` clears all three registers on the clk side, and the copies follow
+at the next refresh. ``apb_presetn`` resets the copies, and they take the
+clk side's values again at the first refresh after the reset, which is
+never while ``clk`` is stopped.

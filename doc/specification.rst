@@ -236,7 +236,8 @@ Latency
 -------
 
 Cycles count from the clock edge at which a record is accepted on the record
-port, for a block with 12 vertices entering an empty block.
+port, for a block with 12 vertices whose record is accepted into an idle
+pipeline.
 
 ============================================  ==========
 Step                                          Cycle
@@ -246,12 +247,80 @@ record taken by the edge store (G1)           2
 gathered vertices registered (G5)             7
 assembly done (10 stages)                     17
 sort done (3 stages)                          20
+first of 12 triangle words written            26
 last of 12 triangle words written             37
 ============================================  ==========
 
-The specification's bound is 42 cycles to the last triangle written. The
-``LATENCY`` register reads the figure for every block with at least one
-triangle.
+In general a block leaves G1 two cycles after its record is accepted into
+an empty record buffer, ``max(4, k)`` cycles after a block with ``k`` new
+vertices (see `Edge store`_), and never while all four credits are taken. A
+block with ``n >= 3`` triangles that leaves G1 at cycle ``g`` writes its
+first triangle word at ``g + 24`` and its last at ``g + 23 + n``, and a block
+without triangles writes its one word at ``g + 24``, as long as triangle
+setup does not stall between the block's sort and its last word. Triangle
+setup writes one word a cycle and stalls as a whole:
+
+* while the words of the blocks ahead are written (``n`` cycles for a block
+  with ``n`` triangles, one for a block without),
+* for one cycle when the triangle buffer swaps its banks under a word,
+* at a block's first word, until the buffer's write bank has room for 12
+  words.
+
+The triangle buffer swaps in a cycle in which its reader has finished the
+read bank, the write bank holds at least one whole block, and no block is
+half written. In an idle pipeline that is the cycle after a block's last
+word, so the next block loses a cycle when its first word comes in that
+cycle. The reader stays on a bank for ``3 * E * E / LANES`` cycles a
+triangle (96 cycles for 12 triangles at edge 4 and six lanes).
+
+``LATENCY`` holds this figure for the last block with triangles (see the
+interface document, section Status registers). The specification's bound
+is 42 cycles. It holds, and the figure is ``25 + n`` (37 for 12 triangles),
+when all of the following are true:
+
+* the record is accepted into an empty record buffer,
+* the block ahead left G1 at least ``max(4, k) - 2`` cycles before the
+  acceptance and a credit is free,
+* no other block writes triangle words after this block's sort,
+* the triangle buffer has room for the block and does not swap under its
+  first word.
+
+All four hold when every earlier block has left the point port (``BLOCKS``
+shows as many blocks sent as records accepted), and when the only block in
+flight is one with 12 new vertices and 12 triangles whose record was
+accepted 13 or more cycles earlier into an idle pipeline. Two such records
+accepted on consecutive cycles give 37 and 49: the second block leaves G1
+12 cycles after the first and its first word meets the swap.
+
+In traffic the bound does not hold, and a lane scheduler cannot count on
+it. Each block waits for the blocks ahead at G1 and in triangle setup, and
+when the ray array is the slower unit the credits hold G1 and the record
+buffer fills. The testbench (run ``frontend``) offers blocks with 12 new
+vertices at edge 4 at the front end's rate, one every 12 cycles. The ray
+array needs 96 cycles for each, the record buffer fills after about 90
+blocks, and the latency then settles at the figure below, which is the
+64 records ahead of a block times the array's 96 cycles, plus the pipeline.
+A scheduler that needs the 42-cycle bound must therefore offer a record only
+once the lane has sent every earlier block, or keep to the second condition
+above.
+
+The testbench checks ``LATENCY`` against the figure it derives from the
+acceptance cycles and these rules: 37 for an isolated block (run
+``workload``), and in run ``frontend`` 37 and 49 for the pair above, 37 and
+37 for a pair 13 cycles apart, 54 for a block that waited 16 cycles in the
+record buffer behind a block with 12 new vertices and two blocks without
+triangles, and no change after a block without triangles. It also holds
+``m_axis_tready`` low for 70,000 cycles with the record buffer full (run
+``far``), and checks that the figure wraps as the interface document says.
+
+==========================================  ========  ==========================================
+Figure                                      Measured  Taken over
+==========================================  ========  ==========================================
+``record_to_triangles_cycles``              37        an isolated block with 12 triangles
+``record_to_triangles_stream_cycles``       6,278     blocks with 12 new vertices at edge 4
+                                                      offered every 12 cycles, once the record
+                                                      buffer has filled
+==========================================  ========  ==========================================
 
 Throughput
 ----------
@@ -260,8 +329,11 @@ The front end accepts a block every 12 cycles when each block carries 12
 new vertices, because the single write port of the edge store commits one
 vertex a cycle. Blocks with fewer new vertices go faster, down to one block
 every 4 cycles, since one gather is in flight between G2 and G5. Triangle
-setup writes one word a cycle, and credits for four blocks hold the front
-end back while the triangle buffer is full.
+setup writes one word a cycle. A block takes one of four credits at G1 and
+returns it once its last triangle word has entered triangle setup, about 21
+cycles later for a block without triangles, so such blocks pass at most four
+in 21 cycles, and the credits hold the front end back while the triangle
+buffer is full.
 
 The ray array takes ``LANES`` consecutive rays of a triangle's stream of
 ``3 * E * E`` rays each cycle. A tile may span two axes, never two
@@ -304,6 +376,18 @@ The figures come from the testbench runs of the whole sign-off run 13 (commit
 a869af7). The stream of blocks without
 triangles is also held by the credits at times, so its figure is the rate of
 the whole pipeline for empty blocks, not the front end's 4 cycles.
+
+Triangle setup keeps pace with the front end. A block with 12 triangles
+writes its 12 words, one a cycle, in the 12 cycles that the next such block
+takes to leave G1. A swap of the triangle buffer that falls between two such
+blocks stalls triangle setup for one cycle, so the last triangle words of a
+stream of them come 12 cycles apart, except for one interval of 13 at each
+swap. Over the twelve testbench runs the pipeline probe counted 732
+intervals of 12 cycles and 9 of 13 between blocks with 12 triangles that
+followed each other without a gap (run 15). The lost cycle limits nothing.
+G1 is not held by it while a credit is free, so ``block_interval_cycles``
+stays at 12, and the reader, which needs at least 96 cycles for such a
+block, is still on the other bank when the delayed words are written.
 
 Edge store
 ----------
@@ -366,10 +450,20 @@ Hit merge and bitmap
 --------------------
 
 Tile results with hits wait in a queue. All eight banks work on the oldest
-tile together. Each bank writes the word of its lowest pending lane in one
-masked write, together with every other pending lane of that word, so a
-tile whose hits fall into one word per bank retires in one cycle. The array
+tile together. In each cycle a bank writes its pending lanes in lane order,
+up to the first one whose hit lies in another word than that of the lowest
+pending lane, in one masked write. A later lane of the lowest lane's word
+waits for the next cycle when a lane of another word sits between them, so
+such a tile takes one more cycle for each return to an earlier word. A tile
+whose hits fall into one word per bank retires in one cycle. The array
 stalls only when the queue is nearly full.
+
+A bank's hits within a tile follow the ray order, and their words change
+back only where the depth of the surface falls steeply across the tile.
+The pipeline probe (``make probe``, which watches the hit merge inside the
+design during the twelve testbench runs) counted no tile that the rule
+slowed among the 171,301 tiles with hits of run 15, so the figures of
+`Throughput`_ do not depend on it.
 
 A half of the bitmap is handed to the point scan only when the tile that
 ends its block has left the queue in all eight banks, so every hit of the
@@ -454,10 +548,27 @@ status hold            clk to apb  held stable while the acknowledge is high
 
 Both handshakes use four phases. The requester raises its request only when
 it sees the acknowledge low, and the acknowledging side raises the
-acknowledge only when it sees the request high. A reset of either side
-therefore leaves the handshake waiting for the other side to return to idle,
-never taking a stale acknowledge. The status handshake runs continuously, so
-a status register read over APB is at most one round trip old (about 60 ns).
+acknowledge only when it sees the request high. A reset clears a side's
+synchronizers, which then read low whatever the other side holds, so each
+side waits after its reset until they carry the other side's real level:
+63 ``clk`` cycles after ``rst_n`` and three ``apb_pclk`` cycles after
+``apb_presetn``. A reset of either side therefore leaves the handshake
+waiting for the other side to return to idle, never taking a stale
+acknowledge, even where the other clock is stopped. The status handshake
+runs continuously, one round trip in six ``apb_pclk`` cycles at the nominal
+clocks, so a status register read over APB shows the clk side as it was
+three to nine ``apb_pclk`` cycles before the end of the read's setup phase.
+
+``clk`` may be stopped while no beat is offered on either stream port. While
+it is stopped, a send written over APB stays pending (``CTRL.APPLY`` reads
+1) and the status registers are not refreshed, so after an APB reset they
+keep their reset values until ``clk`` runs again. Before the hold-off on the
+APB side was added (commit af48bb9), an APB reset with ``clk`` stopped
+while the clk side held an acknowledge let a send written in the first
+cycle after the reset be reported as done and never taken, and the status
+registers took the snapshot held from before the reset. The testbench run
+``reset_apb`` reproduces both in 16 trials that stop ``clk`` in every phase
+of the handshakes (see `Verification`_).
 
 Modes
 -----
@@ -466,6 +577,74 @@ In ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and ``clk`` runs at
 100 MHz. A clock mux clocks the APB domain from ``clk``, so the 16 chains
 shift on one clock. ``test_mode`` holds both internal resets inactive. Clock
 gates take ``scan_en`` on their test enable.
+
+Verification
+============
+
+The self-checking testbench (``tb/trisoup_recon_tb.sv``) drives the block
+at its ports only. It compares every point beat with the reference model's
+cases (``tests/cases``), checks both stream protocols, the APB protocol and
+every register, and checks the figures of this specification against
+values that it derives from what it sees at the ports. The sign-off command
+runs it in twelve runs, on the RTL and on both netlists:
+
+================  ===========================================================
+Run               Checks
+================  ===========================================================
+workload          the edge-8 throughput, the rate of blocks without triangles,
+                  ``LATENCY`` of an isolated block, the activity for power
+backpressure      random stalls on both stream ports (seeds 1 and 2)
+far               far edges over three full layers, and ``LATENCY`` after
+                  70,000 cycles with ``m_axis_tready`` low
+e16               edge 16, ``STATUS.IDLE`` with blocks in flight
+degenerate        ``n`` of 0 to 3, equal angles, clamping, reserved bits, the
+                  pseudo-angle cases of ``offset_e4``, blocks in one bank
+frontend          the front-end interval, ``LATENCY`` in the cases of
+                  `Latency`_, the latency of a stream
+reset_main        ``rst_n`` in mid-traffic, both resets together
+reset_apb         ``apb_presetn`` in mid-traffic, and with ``clk`` stopped in
+                  each phase of both handshakes
+reset_min         both resets at their minimum length in each cycle of a
+                  settings transfer
+apb               every register and field, errors, no wait states, APPLY in
+                  flight, range errors
+random            the divider boundary (``divide_e16``), gathers whose bank
+                  read is delayed to G4 (``deferred_e4``), the fan order
+                  (``angle_e8``)
+================  ===========================================================
+
+The sign-off command's mutant check draws 30 mutants over the whole RTL and
+20 in its control logic. Four survived every run of release 1.0, and each
+was answered as follows:
+
+* Mutant 7 inverts one bit of a bank's return register in the gather hub.
+  A normal read is captured twice before G5, so the inverted bit flips back,
+  and only a read delayed to G4 (see `Edge store`_) shows it. The case
+  ``deferred_e4`` gathers from every bank and byte after a block that makes
+  the write port take that bank in the gather's G2 cycle, with vertex
+  values for which every bit moves a voxel. It catches the mutant in run
+  ``random``.
+* Mutant 26 inverts bit 6 of the u distance to the centroid in the
+  pseudo-angle. The case ``offset_e4`` holds blocks for which inverting
+  bit 6 of either distance reorders the fan, for every slot, dominant axis
+  and side of the centroid where that can happen. It catches the mutant in
+  run ``degenerate``.
+* Mutant 12 keeps the first stage of the APB side's status acknowledge
+  synchronizer out of reset. The trials of run ``reset_apb`` with ``clk``
+  stopped catch it on the RTL of release 1.0, and they also showed the
+  fault that the hold-off after an APB reset mends (see `Crossings`_).
+* Mutant 107 inverts ``!set0.empty`` in the ray array's spill term, and no
+  test can catch it at six lanes. An empty set always starts at ray 0 and
+  its one tile ends at ray 6, below the ``E * E`` rays of an axis, so it
+  never spills either way. A tile that spills is never the first tile of its set (it is
+  the third at edge 4), and the coefficient unit pushes the next axis's set
+  the cycle after the current one, so a spilling tile always finds at least
+  two sets and the hold-off that the term feeds never acts. It acts only at
+  12 lanes or more, where a set's first tile can spill.
+
+Two weaknesses remain. Only the pacing of ``deferred_e4`` makes its reads
+land in G4, and nothing at the ports shows that they did. The spill
+hold-off of the ray array is dead logic at six lanes.
 
 Implementation
 ==============
@@ -522,7 +701,7 @@ therefore ``2 x 8.36 + 4.32 = 21.04`` um wide, and a row of six pairs spans
 126.3 um. Each channel leads into the middle band, where the hub's request
 and return registers sit, so the farthest bank pin lies about 63 um along
 and 50 um across from the hub. In the routed layout the placer puts each bank's request
-and return registers 10 to 40 um from its pins, and every bank meets one
+and return registers 9 to 40 um from its pins, and every bank meets one
 cycle at both corners. The document Edge bank timing gives the table.
 
 The two triangle buffers (33.25 x 46.8 um) stand at the north and south
