@@ -297,7 +297,7 @@ it. Each block waits for the blocks ahead at G1 and in triangle setup, and
 when the ray array is the slower unit the credits hold G1 and the record
 buffer fills. The testbench (run ``frontend``) offers blocks with 12 new
 vertices at edge 4 at the front end's rate, one every 12 cycles. The ray
-array needs 96 cycles for each, the record buffer fills after about 90
+array needs 96 cycles for each, the record buffer fills after 84
 blocks, and the latency then settles at the figure below, which is the
 64 records ahead of a block times the array's 96 cycles, plus the pipeline.
 A scheduler that needs the 42-cycle bound must therefore offer a record only
@@ -372,8 +372,8 @@ Figure                              Measured  Taken over
                                               rate (run ``workload``)
 ==================================  ========  =============================================
 
-The figures come from the testbench runs of the whole sign-off run 13 (commit
-a869af7). The stream of blocks without
+The figures come from the testbench runs of the whole sign-off run 15
+(release 1.1). The stream of blocks without
 triangles is also held by the credits at times, so its figure is the rate of
 the whole pipeline for empty blocks, not the front end's 4 cycles.
 
@@ -382,9 +382,9 @@ writes its 12 words, one a cycle, in the 12 cycles that the next such block
 takes to leave G1. A swap of the triangle buffer that falls between two such
 blocks stalls triangle setup for one cycle, so the last triangle words of a
 stream of them come 12 cycles apart, except for one interval of 13 at each
-swap. Over the twelve testbench runs the pipeline probe counted 732
-intervals of 12 cycles and 9 of 13 between blocks with 12 triangles that
-followed each other without a gap (run 15). The lost cycle limits nothing.
+swap. Over the twelve testbench runs the pipeline probe counted 833
+intervals of 12 cycles and 12 of 13 between blocks with 12 triangles that
+followed each other without a gap (``make probe`` at release 1.1). The lost cycle limits nothing.
 G1 is not held by it while a credit is free, so ``block_interval_cycles``
 stays at 12, and the reader, which needs at least 96 cycles for such a
 block, is still on the other bank when the delayed words are written.
@@ -462,7 +462,7 @@ A bank's hits within a tile follow the ray order, and their words change
 back only where the depth of the surface falls steeply across the tile.
 The pipeline probe (``make probe``, which watches the hit merge inside the
 design during the twelve testbench runs) counted no tile that the rule
-slowed among the 171,301 tiles with hits of run 15, so the figures of
+slowed among the 179,050 tiles with hits (at release 1.1), so the figures of
 `Throughput`_ do not depend on it.
 
 A half of the bitmap is handed to the point scan only when the tile that
@@ -633,6 +633,9 @@ was answered as follows:
   synchronizer out of reset. The trials of run ``reset_apb`` with ``clk``
   stopped catch it on the RTL of release 1.0, and they also showed the
   fault that the hold-off after an APB reset mends (see `Crossings`_).
+  With the hold-off the APB side no longer reads the synchronizer in the
+  cycles where the mutant differs, and the mutant check of run 15 proved
+  that it changes no output and drew another in its place.
 * Mutant 107 inverts ``!set0.empty`` in the ray array's spill term, and no
   test can catch it at six lanes. An empty set always starts at ray 0 and
   its one tile ends at ray 6, below the ``E * E`` rays of an axis, so it
@@ -642,6 +645,8 @@ was answered as follows:
   two sets and the hold-off that the term feeds never acts. It acts only at
   12 lanes or more, where a set's first tile can spill.
 
+In run 15 the check caught 30 of 30 over the whole RTL (two more proved
+equivalent) and 19 of 20 in control logic, mutant 107 the one survivor.
 Two weaknesses remain. Only the pacing of ``deferred_e4`` makes its reads
 land in G4, and nothing at the ports shows that they did. The spill
 hold-off of the ray array is dead logic at six lanes.
@@ -742,7 +747,10 @@ Die        309.42 x 154.71            47,870
 Core       307.26 x 152.55            46,873
 =========  =========================  ===============
 
-That core gives 61.9% at the measured area.
+That core gives 61.9% at the measured area. The one RTL fix after the
+freeze (commit af48bb9, the APB side's hold-off after its reset) kept the
+outline, and its layout in run 15 measures 61.9% as well (15,720 um2 of
+cells and taps).
 
 Power
 -----
@@ -772,16 +780,16 @@ rail that lie under it. The IR drop analysis feeds each pad at five points
 specification's limit is 2% per rail, with the macro power of the limits at
 one read per cycle.
 
-The power of the workload run at TT, and the drop, in run 13 (commit
-a869af7):
+The power of the workload run at TT, and the drop, in run 15 (release
+1.1):
 
 =======================================================  ===============
 Figure                                                   Value
 =======================================================  ===============
-logic (sequential 33.3, combinational 5.9, clock 15.2)   54.4 mW
+logic (sequential 33.6, combinational 5.9, clock 15.4)   54.9 mW
 macros, as sign-off counts them                          245.5 mW
 macros, this specification's estimate                    50.8 mW
-total analysed                                           299.9 mW
+total analysed                                           300.3 mW
 static drop, ``VDD``                                     1.41% (9.85 mV)
 static drop, ``VSS``                                     1.44% (10.1 mV)
 =======================================================  ===============
