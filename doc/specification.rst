@@ -298,8 +298,11 @@ when the ray array is the slower unit the credits hold G1 and the record
 buffer fills. The testbench (run ``frontend``) offers blocks with 12 new
 vertices at edge 4 at the front end's rate, one every 12 cycles. The ray
 array needs 96 cycles for each, the record buffer fills after 84
-blocks, and the latency then settles at the figure below, which is the
-64 records ahead of a block times the array's 96 cycles, plus the pipeline.
+blocks, and the latency then settles at about the 64 records ahead of a
+block times the array's 96 cycles, plus the pipeline. The triangle buffer
+then swaps every 480 cycles and five blocks are written at each swap: the
+two taken after the swap read 6,278 (the figure below, which the testbench
+reads between groups of takes) and the three taken before it 6,698.
 A scheduler that needs the 42-cycle bound must therefore offer a record only
 once the lane has sent every earlier block, or keep to the second condition
 above.

@@ -231,3 +231,23 @@ own beside this table.
      - 0
      - 0
      - 84,009
+   * - 15
+     - hold-off fix, new tests, sign-off
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS
+     - +8.7
+     - 0
+     - 12.9 (fast)
+     - 0
+     - 0
+     - 84,059
+   * - 16
+     - release 1.1, fresh clone
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS (release)
+     - +8.7
+     - 0
+     - 12.9 (fast)
+     - 0
+     - 0
+     - 84,059
