@@ -22,6 +22,9 @@ It ended with SIGNOFF PASS under the release bars::
    PASS  mutants      2 of 2 items passed, 1544 s
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS trisoup_recon: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release: done
+
+The run took 33 minutes on eight threads.
 
 The final DEF and database are identical to run 15's (same bytes), so the
 bank table, the picture and the figures of the integration notes, taken
