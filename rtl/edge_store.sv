@@ -332,12 +332,13 @@ module edge_store #(
 
   for (genvar bank = 0; bank < 24; bank++) begin : g_bank
     sram_256x32 u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (entry_data[bank]),
-      .rdata (bank_rdata[bank])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (bank_ce[bank]),
+      .we          (bank_we[bank]),
+      .addr        (bank_addr[bank]),
+      .wdata       (entry_data[bank]),
+      .rdata       (bank_rdata[bank])
     );
   end
 

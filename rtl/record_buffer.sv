@@ -2,6 +2,7 @@
 module record_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic [255:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -41,9 +42,12 @@ module record_buffer (
   // Advance the head on a take
   assign read_ptr_next = rec_take ? read_ptr + 7'd1 : read_ptr;
 
-  // Re-read the head every cycle because the macro output is only valid
-  // for one cycle after a read. Both compares run ahead of rec_take.
-  assign read_enable = rec_take ? (read_ptr + 7'd1 != write_ptr) : (read_ptr != write_ptr);
+  // Read the head only when it changes
+  // The read port's clock runs only in read cycles, so the macro holds its
+  // output until the next read. A take reads the record behind the head, and
+  // a record that enters an empty buffer is read in the cycle after its write.
+  // Both compares run ahead of rec_take.
+  assign read_enable = rec_take ? (read_ptr + 7'd1 != write_ptr) : (!rec_valid && read_ptr != write_ptr);
 
   assign fill_next = fill + {6'd0, push} - {6'd0, rec_take};
 
@@ -63,7 +67,7 @@ module record_buffer (
       read_ptr  <= read_ptr_next;
       fill      <= fill_next;
       ready_q   <= accept_enable && (fill_next < 7'(DEPTH));
-      rec_valid <= read_enable;
+      rec_valid <= read_enable || (rec_valid && !rec_take);
       empty     <= (fill_next == 7'd0);
     end
   end
@@ -85,14 +89,15 @@ module record_buffer (
   // Storage, 64 bits per register file
   for (genvar part = 0; part < 4; part++) begin : g_part
     regfile_64x64 u_regfile (
-      .clk   (clk),
-      .ren   (read_enable),
-      .raddr (read_ptr_next[5:0]),
-      .rdata (read_data[64*part +: 64]),
-      .wen   (push),
-      .waddr (write_ptr[5:0]),
-      .wdata (write_data[64*part +: 64]),
-      .wmask ({64{1'b1}})
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ren         (read_enable),
+      .raddr       (read_ptr_next[5:0]),
+      .rdata       (read_data[64*part +: 64]),
+      .wen         (push),
+      .waddr       (write_ptr[5:0]),
+      .wdata       (write_data[64*part +: 64]),
+      .wmask       ({64{1'b1}})
     );
   end
 

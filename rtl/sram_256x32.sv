@@ -1,6 +1,7 @@
 // Edge-store bank wrapper
 module sram_256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,18 @@ module sram_256x32 (
   output logic [31:0] rdata
 );
 
+  logic gated_clk;
+
+  // Clock the macro only in cycles with an access
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -2,6 +2,7 @@
 module triangle_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         tw_valid,
   input  logic         tw_first,
   input  logic         tw_last,
@@ -110,12 +111,13 @@ module triangle_buffer (
     assign address = owned_by_writer ? write_count[5:0] : read_pointer[5:0];
 
     sram_64x256 u_sram (
-      .clk   (clk),
-      .ce    (enable),
-      .we    (owned_by_writer && write_enable),
-      .addr  (address),
-      .wdata (tw_data),
-      .rdata (read_data[bank])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (enable),
+      .we          (owned_by_writer && write_enable),
+      .addr        (address),
+      .wdata       (tw_data),
+      .rdata       (read_data[bank])
     );
   end
 

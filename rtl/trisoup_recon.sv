@@ -212,6 +212,7 @@ module trisoup_recon #(
   record_buffer u_record_buffer (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -321,6 +322,7 @@ module trisoup_recon #(
   triangle_buffer u_triangle_buffer (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (scan_en),
     .tw_valid      (tw_valid),
     .tw_first      (tw_first),
     .tw_last       (tw_last),
@@ -387,6 +389,7 @@ module trisoup_recon #(
   voxel_bitmap u_voxel_bitmap (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .bank_wen        (bank_wen),
     .bank_waddr      (bank_waddr),
     .bank_wmask      (bank_wmask),

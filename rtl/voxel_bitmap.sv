@@ -2,6 +2,7 @@
 module voxel_bitmap (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic [7:0]   bank_wen,
   input  logic [39:0]  bank_waddr,
@@ -42,14 +43,15 @@ module voxel_bitmap (
 
     // Erase with a full mask so the unused upper bits are defined too
     regfile_32x46 u_bank (
-      .clk   (clk),
-      .ren   (scan_ren),
-      .raddr (scan_raddr),
-      .rdata (read_word),
-      .wen   (erase || bank_wen[bank]),
-      .waddr (erase ? erase_addr : bank_waddr[5*bank +: 5]),
-      .wdata ({46{!erase}}),
-      .wmask (erase ? {46{1'b1}} : {14'd0, bank_wmask[32*bank +: 32]})
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ren         (scan_ren),
+      .raddr       (scan_raddr),
+      .rdata       (read_word),
+      .wen         (erase || bank_wen[bank]),
+      .waddr       (erase ? erase_addr : bank_waddr[5*bank +: 5]),
+      .wdata       ({46{!erase}}),
+      .wmask       (erase ? {46{1'b1}} : {14'd0, bank_wmask[32*bank +: 32]})
     );
 
     assign scan_rdata[32*bank +: 32] = read_word[31:0];

@@ -11,6 +11,8 @@ module fakeram7_256x32 (
   logic [31:0] mem [0:255];
 
   // Write replaces the word; read data is unknown after a write or an idle cycle
+  // The output changes only on a clock edge, as the timing view's only arc to
+  // it is from the rising clock, so a gated clock holds the last read word.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;

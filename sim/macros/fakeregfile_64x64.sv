@@ -21,6 +21,9 @@ module fakeregfile_64x64 (
   end
 
   // Read returns the old word when it meets a write to the same address
+  // The output changes only on a read clock edge, as the timing view's only
+  // arc to it is from the rising rclk, so a gated rclk holds the last read
+  // word. The record buffer reads its head once and relies on that hold.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
