@@ -2,11 +2,12 @@
 
 set block [ord::get_db_block]
 
-# Take the macros off the clock
+# Take the macro clock gates off the clock
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
-# ahead of the registers around them, so their clock pins are left open here
-# and joined to the register tree afterwards.
-set ::macro_clock_pins {}
+# ahead of the registers around them. Each macro clock pin is fed by its own
+# clock gate, so the gate's clock input is left open here and joined to the
+# register tree afterwards, and the net from the gate to the pin is kept.
+set ::macro_clock_gates {}
 foreach instance [$block getInsts] {
   if {![[$instance getMaster] isBlock]} {
     continue
@@ -16,11 +17,20 @@ foreach instance [$block getInsts] {
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
       continue
     }
-    lappend ::macro_clock_pins [list [$instance getName] $pin_name]
-    $pin disconnect
+    set gate ""
+    foreach driver [[$pin getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "cts: [$instance getName]/$pin_name is not fed by a clock gate"
+    }
+    lappend ::macro_clock_gates [list [$gate getName] [$instance getName] $pin_name]
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+puts "cts: [llength $::macro_clock_gates] macro clock gates taken off the tree"
 
 # Estimate clock wires on M5
 # The platform's clock wire value is about 2.7 times the resistance of M5,

@@ -38,17 +38,35 @@ proc nearest_leaf {names x y} {
   list $best $best_distance
 }
 
-# Give each macro a leaf buffer of its own
-# The buffer is fed from the net above the leaf that clocks the registers
-# around the macro (those that drive its inputs or take its outputs within
-# three cells), so it stands at the same level of the tree as the register
-# leaves, and the request and return registers and the macro pins arrive
-# together. A macro pin hung straight on a register leaf loaded that leaf
-# with up to four macros and 40 um of wire, which made the macros 120 ps late.
-set macro_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set hung 0
-foreach entry $::macro_clock_pins {
-  lassign $entry instance_name pin_name
+# Find the tree net that feeds a clock net's driver
+proc clock_parent_net {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+      set input_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      set input [$driver findITerm $input_name]
+      if {$input ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return "NULL"
+}
+
+# Join each macro clock gate to the register tree
+# The gate's clock input is fed from the net above the leaf that clocks the
+# registers around its macro (those that drive the macro's inputs or take its
+# outputs within three cells), so the gate stands at the level of the register
+# leaves and the macro pin arrives with the request and return registers. The
+# gate is placed at the macro's clock pin. A macro pin hung straight on a
+# register leaf loaded that leaf with up to four macros and 40 um of wire,
+# which made the macros 120 ps late. The gate of a bank stands where its pin
+# channel opens, up to 45 um from the pin, so it takes the ICGx4 drive.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set joined 0
+foreach entry $::macro_clock_gates {
+  lassign $entry gate_name instance_name pin_name
+  set gate [$block findInst $gate_name]
   set instance [$block findInst $instance_name]
   set cell [get_cells [string map {\\ \\\\ [ \\[ ] \\]} $instance_name]]
   set neighbours [concat \
@@ -57,7 +75,7 @@ foreach entry $::macro_clock_pins {
   set candidates {}
   foreach neighbour $neighbours {
     set register [$block findInst [get_full_name $neighbour]]
-    if {$register eq "NULL" || [[$register getMaster] isBlock]} {
+    if {$register eq "NULL" || [[$register getMaster] isBlock] || [string match ICG* [[$register getMaster] getName]]} {
       continue
     }
     set clock_pin [$register findITerm CLK]
@@ -71,33 +89,20 @@ foreach entry $::macro_clock_pins {
   set macro_pin [$instance findITerm $pin_name]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set leaf [lindex [nearest_leaf [lsort -unique $candidates] $pin_x $pin_y] 0]
-
-  # Feed the new buffer from the leaf's own input
-  set parent_net ""
-  foreach pin [$leaf getITerms] {
-    if {[$pin isOutputSignal]} {
-      foreach input [[$pin getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set parent_net [$input getNet]
-        }
-      }
-    }
+  set parent_net [clock_parent_net $leaf]
+  if {$parent_net eq "NULL"} {
+    error "post_cts: no tree net above [$leaf getName] for $gate_name"
   }
-  set buffer_name "clkbuf_macro_$hung"
-  set buffer [odb::dbInst_create $block $macro_buffer $buffer_name]
-  set macro_net [odb::dbNet_create $block "clknet_macro_$hung"]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $macro_net
-  $macro_pin connect $macro_net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts "post_cts: $instance_name/$pin_name on $buffer_name, fed from [$parent_net getName]"
-  incr hung
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $parent_net
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
+  puts "post_cts: $gate_name for $instance_name/$pin_name fed from [$parent_net getName]"
+  incr joined
 }
 global_connect
 detailed_placement
-puts "post_cts: $hung macro clock pins hung on the register tree"
+puts "post_cts: $joined macro clock gates joined to the register tree"
 
 # Time with the built tree
 # The SDC is read again so that the port budgets count from the clock's mean
