@@ -137,6 +137,11 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 registers = ["u_block_assembly.*"]
 reason = "synthesis re-encodes the dominant-axis and angle registers of the assembly; the project's equivalence check proves the routed netlist equal to the RTL"
 
+# Power of run workload at TT with the idle clocks gated, 40% of release 1.1's
+[[goal]]
+figure = "power_mw"
+max = 120
+
 # Built views
 [vars]
 build = "build"
