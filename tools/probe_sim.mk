@@ -17,3 +17,20 @@ probe:
 	  $(RESET_MACROS) $(RESET_CELLS) $(PROBE_FILES) tests/probe/pipeline_probe.sv > $(PROBE_DIR)/build.log 2>&1 || \
 	  { tail -20 $(PROBE_DIR)/build.log; exit 1; }
 	cd $(PROJECT_DIR) && python3 tests/probe/probe_runs.py --probe $(PROBE_DIR)/obj/probe --out $(PROBE_DIR)
+
+# Activity probe
+# Builds the testbench under tests/probe/activity_probe.sv, which counts the
+# macro accesses and the cycles in which each register group changes, and runs
+# the testbench run workload with it.
+
+ACTIVITY_PROBE_DIR ?= $(BUILD)/activity_probe
+
+.PHONY: activity-probe
+
+activity-probe:
+	@mkdir -p $(ACTIVITY_PROBE_DIR)
+	cd $(PROJECT_DIR) && poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(ACTIVITY_PROBE_DIR)/obj --top-module activity_probe -o probe -j $(PROBE_THREADS) -Irtl \
+	  $(RESET_MACROS) $(RESET_CELLS) $(PROBE_FILES) tests/probe/activity_probe.sv > $(ACTIVITY_PROBE_DIR)/build.log 2>&1 || \
+	  { tail -20 $(ACTIVITY_PROBE_DIR)/build.log; exit 1; }
+	cd $(PROJECT_DIR) && python3 tests/probe/activity_runs.py --probe $(ACTIVITY_PROBE_DIR)/obj/probe --out $(ACTIVITY_PROBE_DIR)
