@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case found in the plan, its severity,
 the fix taken into the specification, and the test or run that covers it.
-A second reading of the plan added rows 9 to 13.
+A second reading of the plan added rows 9 to 13. A reading of the clock
+gating plan of release 1.2 against the RTL and the flow added rows P1 to P5.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,48 @@ A second reading of the plan added rows 9 to 13.
        whatever the reset length.
      - Testbench run ``reset_min`` (resets at minimum length in each cycle
        of a transfer).
+   * - P1
+     - The clock-tree hooks take every macro clock pin off its net and
+       rehang it on the ungated register tree, so the new gates drive
+       nothing and the power stays near 300 mW.
+     - high
+     - The hooks take each gate's clock input off the net before the tree
+       and join it to the register tree afterwards. The net from the gate to
+       its macro pin is kept, and a macro pin without a gate stops the
+       stage.
+     - Equivalence of the routed netlist (``make equiv``), seen to fail on a
+       layout with one bank's pin rehung (``make equiv-rehung``); clock pin
+       activity of each macro group in the power run.
+   * - P2
+     - The record buffer reads its head in every cycle while it holds a
+       record, and run ``workload`` keeps it full, so gating its read clocks
+       by access saves nothing on its four ``rclk`` pins.
+     - medium
+     - The head is read only when it changes, after a take or when a record
+       enters an empty buffer. The gated ``rclk`` holds the macro output.
+     - Locked testbench, all runs; record buffer ``rclk`` activity in the
+       power run.
+   * - P3
+     - The macro gates alone reach about 115 mW, so a goal of 150 mW would
+       need no work beyond them.
+     - low
+     - The goal is 120 mW, and the register groups worth their cost are
+       gated as well.
+     - Sign-off power on run ``workload``.
+   * - P4
+     - Clock gates that synthesis infers tie their test enable low, and the
+       scan stitching connects ``scan_en`` only to the flops that it swaps,
+       so chains through gated flops stop in shift.
+     - high
+     - Every gate is an RTL ``clock_gate`` instance with its test enable on
+       ``scan_en``. Synthesis infers no gates.
+     - Scan shift check on the routed netlist, through gated flops
+       (``make scan-sim``).
+   * - P5
+     - An edge store gate on "a block in G1 to G5" stops the drain of
+       pending writes after ``idle`` rises, and the next record is never
+       taken.
+     - high
+     - Each enable covers every cycle in which its registers can change.
+     - The locked testbench run that the specification names for each
+       enable term (section Power, Clock gating).

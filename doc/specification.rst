@@ -803,3 +803,57 @@ view plus the limits' figure at one read per cycle, so the 38 macros come to
 2 x 3.0, 4 x 1.0 and 8 x 0.6 mW). The drop was analysed at the larger total,
 fed at the 405 points of each rail given above, and is an estimate because
 the macros have typical views only.
+
+Clock gating
+------------
+
+In release 1.1 the clocks of the macros ran in every cycle, and the kit's
+views charge 1.345 pJ on each edge of a macro clock pin whatever its enables
+say. The 50 macro clock pins then drew 190 mW of the 300 mW of run
+``workload``, in which the edge banks are accessed in 0.3% of cycles. Every
+macro clock pin and the larger register groups are therefore clocked
+through an integrated clock gate (ICG), which passes the edge of ``clk``
+only in a cycle whose enable was high before the edge. Each gate is an RTL
+``clock_gate`` instance whose test enable is ``scan_en``, so every gate is
+open in shift and the chains shift as before.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each memory wrapper gates its macro's clock pins by the enables of the
+same cycle's access:
+
+=============================  ============  ===================================  ================
+Macro pin                      Enable        Source of the enable                 Cycles open (1)
+=============================  ============  ===================================  ================
+edge bank ``clk`` (24)         ``ce``        gather hub register ``bank_ce``      0.3%
+triangle buffer ``clk`` (2)    ``ce``        write or read handshake of the cycle 3.4%
+bitmap ``rclk`` (8)            ``ren``       point scan register ``scan_ren``     1.7%
+bitmap ``wclk`` (8)            ``wen``       hit merge ``bank_wen`` or an erase   8.5%
+record buffer ``rclk`` (4)     ``ren``       head change (see below)              1.3%
+record buffer ``wclk`` (4)     ``wen``       accepted beat                        1.3%
+=============================  ============  ===================================  ================
+
+(1) Share of the cycles of run ``workload``, from the activity probe
+(``make activity-probe``).
+
+A macro's output changes only on a clock edge, as in the kit's timing view,
+whose only arc to the read data is from the rising clock. A gated clock
+therefore holds the last read word, and the behavioural models do the same.
+The read and write timing of every macro is unchanged, because the gate
+passes the same edge in an access cycle, and the write-path bypass of the
+gather and the reads delayed to G4 see the same data in the same cycles.
+
+The record buffer used to read its head in every cycle while it held a
+record, because an idle read cycle leaves the macro output unknown. It now
+reads the head only when the head changes: after a take with a record
+behind the head, and in the cycle after a record enters an empty buffer.
+``rec_valid`` stays high until the take, and the output holds the head
+because ``rclk`` has no edge in between. The edge store's record path
+depends on that hold.
+
+In the layout, each gate's clock input joins the register tree at the level
+of the leaves that clock the macro's request and return registers, and the
+gate stands at the macro's clock pin (for a bank, at the mouth of its pin
+channel, so the gates are sized to ICGx4). The enable is timed at SS by
+the gate's own setup check, and no multicycle or false path applies to it.

@@ -53,6 +53,23 @@ proc clock_parent_net {net} {
   return "NULL"
 }
 
+# Find the tree leaf above a register's clock net
+# A register behind a clock gate is clocked one gate later than the net that
+# feeds the gate, so that net stands for it. Without this a macro gate whose
+# nearest neighbours are gated registers would join the tree a level below
+# the register leaves and clock its macro one gate late.
+proc tree_leaf_net {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+      set input [[$pin getInst] findITerm CLK]
+      if {[$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
 # Join each macro clock gate to the register tree
 # The gate's clock input is fed from the net above the leaf that clocks the
 # registers around its macro (those that drive the macro's inputs or take its
@@ -80,7 +97,7 @@ foreach entry $::macro_clock_gates {
     }
     set clock_pin [$register findITerm CLK]
     if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-      lappend candidates [[$clock_pin getNet] getName]
+      lappend candidates [[tree_leaf_net [$clock_pin getNet]] getName]
     }
   }
   if {[llength $candidates] == 0} {

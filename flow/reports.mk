@@ -106,3 +106,12 @@ port-report: $(PORT_REPORTS)
 doc-picture: $(STAMPS)/place.done
 	convert $(PLACE_DIR)/placed.png -resize 800x $(PROJECT_DIR)/doc/images/placed.png
 	@echo "doc-picture: wrote doc/images/placed.png from $(PLACE_DIR)/placed.png"
+
+# Power by clock group
+# Reads the activity and the instance power that the last sign-off run left.
+.PHONY: power-table
+
+power-table:
+	@mkdir -p $(REPORTS_DIR)
+	python3 $(PROJECT_DIR)/flow/power_table.py $(BUILD)/signoff/trisoup_recon > $(REPORTS_DIR)/power_table.rst
+	@echo "power_table: wrote $(REPORTS_DIR)/power_table.rst"
