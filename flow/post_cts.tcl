@@ -53,21 +53,41 @@ proc clock_parent_net {net} {
   return "NULL"
 }
 
-# Find the tree leaf above a register's clock net
-# A register behind a clock gate is clocked one gate later than the net that
-# feeds the gate, so that net stands for it. Without this a macro gate whose
-# nearest neighbours are gated registers would join the tree a level below
-# the register leaves and clock its macro one gate late.
-proc tree_leaf_net {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
-      set input [[$pin getInst] findITerm CLK]
-      if {[$input getNet] ne "NULL"} {
-        return [$input getNet]
+# Find the net where a macro gate joins the tree for one register leaf
+# The macro gate is fed from the net above the leaf, so it stands beside the
+# leaf buffer. Where a clock gate lies between the leaf and the root, the tree
+# builder has buffered below it, and the net above the leaf is gated: the
+# macro gate then joins the clock input net of the highest such gate instead,
+# beside it. Fed from a gated net, 41 of 50 macro gates were clocked only
+# while an unrelated register group was open, and the workload run hung on
+# the routed netlist.
+proc join_net {leaf} {
+  set net $leaf
+  set joined ""
+  for {set level 0} {$level < 32 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
       }
     }
+    if {$driver eq ""} {
+      break
+    }
+    set is_gate [string match ICG* [[$driver getMaster] getName]]
+    set input [$driver findITerm [expr {$is_gate ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    if {$is_gate} {
+      set joined $net
+    }
   }
-  return $net
+  if {$joined ne ""} {
+    return $joined
+  }
+  return [clock_parent_net $leaf]
 }
 
 # Join each macro clock gate to the register tree
@@ -80,6 +100,13 @@ proc tree_leaf_net {net} {
 # which made the macros 120 ps late. The gate of a bank stands where its pin
 # channel opens, up to 45 um from the pin, so it takes the ICGx4 drive.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+
+# Keep the gates out of the pin columns
+# With each gate in the first site column beside its macro's pins, global
+# route overflowed by one track on seven gcell edges, two of them on a bitmap
+# bank's pin edge. The gate stands 4.32 um (two halos) out from the macro's
+# edge instead, which routed without overflow.
+set gate_offset [expr {round(4.32 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set joined 0
 foreach entry $::macro_clock_gates {
   lassign $entry gate_name instance_name pin_name
@@ -97,7 +124,7 @@ foreach entry $::macro_clock_gates {
     }
     set clock_pin [$register findITerm CLK]
     if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-      lappend candidates [[tree_leaf_net [$clock_pin getNet]] getName]
+      lappend candidates [[$clock_pin getNet] getName]
     }
   }
   if {[llength $candidates] == 0} {
@@ -106,13 +133,18 @@ foreach entry $::macro_clock_gates {
   set macro_pin [$instance findITerm $pin_name]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set leaf [lindex [nearest_leaf [lsort -unique $candidates] $pin_x $pin_y] 0]
-  set parent_net [clock_parent_net $leaf]
+  set parent_net [join_net $leaf]
+  if {[join_net $parent_net] ne [clock_parent_net $parent_net]} {
+    error "post_cts: [$parent_net getName] for $gate_name lies below a clock gate"
+  }
   if {$parent_net eq "NULL"} {
     error "post_cts: no tree net above [$leaf getName] for $gate_name"
   }
   $gate swapMaster $gate_master
   [$gate findITerm CLK] connect $parent_net
-  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  set box [$instance getBBox]
+  set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -$gate_offset : $gate_offset}]
+  $gate setLocation [expr {int($pin_x + $outward)}] [expr {int($pin_y)}]
   $gate setPlacementStatus PLACED
   puts "post_cts: $gate_name for $instance_name/$pin_name fed from [$parent_net getName]"
   incr joined
