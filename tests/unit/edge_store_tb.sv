@@ -37,6 +37,7 @@ module edge_store_tb;
   record_buffer u_buffer (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),

@@ -6,6 +6,7 @@ module hit_merge_tb #(
   parameter int LANE_PIPE = 8
 );
 
+  logic         test_enable = 1'b0;
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
   logic [1:0]           edge_code = 2'd2;

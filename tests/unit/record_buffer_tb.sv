@@ -26,6 +26,7 @@ module record_buffer_tb;
   record_buffer u_buffer (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -43,6 +44,7 @@ module record_buffer_tb;
   logic [255:0] stored [$];
   int           accept_cycle [$];
   int           errors = 0;
+  bit           expect_next_head = 1'b0;
   int           popped = 0;
   int           take_percent = 50;
   int           valid_percent = 70;
@@ -81,8 +83,13 @@ module record_buffer_tb;
       end
 
       // Check the head and the pop
+      // A take with a record behind the head presents that record in the next
+      // cycle, so the edge store can take back to back.
       if (!rec_valid && accept_cycle.size() != 0 && accept_cycle[0] <= int'(cycle) - 2) begin
         report_error("head not presented two cycles after acceptance");
+      end
+      if (!rec_valid && expect_next_head) begin
+        report_error("next head not presented in the cycle after a take");
       end
       if (rec_valid) begin
         if (stored.size() == 0) begin
@@ -102,6 +109,7 @@ module record_buffer_tb;
         last_latency = int'(cycle) - accept_cycle.pop_front();
         popped++;
       end
+      expect_next_head = rec_take && stored.size() != 0;
 
       // Record a push
       was_push = s_axis_tvalid && s_axis_tready;

@@ -5,6 +5,7 @@ module triangle_buffer_tb;
 
   localparam int BLOCKS = 3000;
 
+  logic         test_enable = 1'b0;
   logic         clk = 1'b0;
   logic         rst = 1'b1;
   logic         tw_valid = 1'b0;
