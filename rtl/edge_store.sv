@@ -179,20 +179,27 @@ module edge_store #(
   logic [23:0][1:0]  block_byte;
   logic [23:0][7:0]  block_merge_value;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      block_bx          <= head_bx;
-      block_by          <= head_by;
-      block_bz          <= head_bz;
-      block_residual    <= rec_data[151:144];
-      block_stamp       <= rec_data[255:240];
-      block_kind        <= head_kind;
-      block_value       <= head_value;
-      block_far         <= head_far;
-      block_merge       <= head_merge;
-      block_byte        <= head_byte;
-      block_merge_value <= head_merge_value;
-    end
+  logic block_clock;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
+    block_bx          <= head_bx;
+    block_by          <= head_by;
+    block_bz          <= head_bz;
+    block_residual    <= rec_data[151:144];
+    block_stamp       <= rec_data[255:240];
+    block_kind        <= head_kind;
+    block_value       <= head_value;
+    block_far         <= head_far;
+    block_merge       <= head_merge;
+    block_byte        <= head_byte;
+    block_merge_value <= head_merge_value;
   end
 
   // Count the block's new vertices at G2, in time for the G4 look-ahead
@@ -254,11 +261,18 @@ module edge_store #(
   logic [95:0]       slot_vertex;
   logic [23:0]       bypass_hit;
 
-  always_ff @(posedge clk) begin
-    if (stage_g4) begin
-      for (int bank = 0; bank < 24; bank++) begin
-        bypass_hit[bank] <= entry_valid[bank] && (entry_word[bank] == gather_word[bank]);
-      end
+  logic hold_clock;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (stage_g4),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    for (int bank = 0; bank < 24; bank++) begin
+      bypass_hit[bank] <= entry_valid[bank] && (entry_word[bank] == gather_word[bank]);
     end
   end
 
@@ -292,13 +306,28 @@ module edge_store #(
     end
   end
 
+  // Clock each entry only on its own merge
+  // The pending writes drain through bank_we and never load an entry, so
+  // these clocks may stop while the write port keeps retiring them.
   for (genvar bank = 0; bank < 24; bank++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (merge[bank]) begin
-        entry_word[bank] <= gather_word[bank];
-        entry_data[bank] <= merged[bank];
-      end
+    logic        entry_clock;
+    logic [7:0]  word;
+    logic [31:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (merge[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= gather_word[bank];
+      data <= merged[bank];
     end
+
+    assign entry_word[bank] = word;
+    assign entry_data[bank] = data;
   end
 
   // Hub and banks
@@ -308,6 +337,7 @@ module edge_store #(
   gather_crossbar u_crossbar (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (test_enable),
     .issue        (take),
     .issue_parity ({head_bz[0], head_by[0], head_bx[0]}),
     .issue_read   (head_read),
@@ -371,10 +401,8 @@ module edge_store #(
   // Hold the far read from G4
   // The far writes of the block ahead are in by then. Only slots 1, 6, 9
   // and 10 are ever read from the far store.
-  always_ff @(posedge clk) begin
-    if (stage_g4) begin
-      far_read <= {far_value[8*10 +: 8], far_value[8*9 +: 8], far_value[8*6 +: 8], far_value[8*1 +: 8]};
-    end
+  always_ff @(posedge hold_clock) begin
+    far_read <= {far_value[8*10 +: 8], far_value[8*9 +: 8], far_value[8*6 +: 8], far_value[8*1 +: 8]};
   end
 
   always_comb begin
@@ -394,22 +422,29 @@ module edge_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_g5) begin
-      gath_bx       <= block_bx;
-      gath_by       <= block_by;
-      gath_bz       <= block_bz;
-      gath_residual <= block_residual;
-      gath_stamp    <= block_stamp;
-      for (int slot = 0; slot < 12; slot++) begin
-        gath_present[slot] <= (block_kind[slot] == 2'd1) || (block_kind[slot] == 2'd2);
-        if (block_kind[slot] == 2'd1) begin
-          gath_value[8*slot +: 8] <= block_value[slot];
-        end else if (block_kind[slot] == 2'd2) begin
-          gath_value[8*slot +: 8] <= block_far[slot] ? far_held[8*slot +: 8] : slot_vertex[8*slot +: 8];
-        end else begin
-          gath_value[8*slot +: 8] <= 8'd0;
-        end
+  logic gathered_clock;
+
+  clock_gate u_gathered_gate (
+    .clk         (clk),
+    .enable      (stage_g5),
+    .test_enable (test_enable),
+    .gated_clk   (gathered_clock)
+  );
+
+  always_ff @(posedge gathered_clock) begin
+    gath_bx       <= block_bx;
+    gath_by       <= block_by;
+    gath_bz       <= block_bz;
+    gath_residual <= block_residual;
+    gath_stamp    <= block_stamp;
+    for (int slot = 0; slot < 12; slot++) begin
+      gath_present[slot] <= (block_kind[slot] == 2'd1) || (block_kind[slot] == 2'd2);
+      if (block_kind[slot] == 2'd1) begin
+        gath_value[8*slot +: 8] <= block_value[slot];
+      end else if (block_kind[slot] == 2'd2) begin
+        gath_value[8*slot +: 8] <= block_far[slot] ? far_held[8*slot +: 8] : slot_vertex[8*slot +: 8];
+      end else begin
+        gath_value[8*slot +: 8] <= 8'd0;
       end
     end
   end

@@ -2,6 +2,7 @@
 module gather_crossbar (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         issue,
   input  logic [2:0]   issue_parity,
@@ -35,11 +36,18 @@ module gather_crossbar (
   logic [23:0] capture;
 
   // Hold the in-flight gather
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      parity      <= issue_parity;
-      gather_word <= issue_word;
-    end
+  logic gather_clock;
+
+  clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clk   (gather_clock)
+  );
+
+  always_ff @(posedge gather_clock) begin
+    parity      <= issue_parity;
+    gather_word <= issue_word;
   end
 
   always_ff @(posedge clk) begin
@@ -93,11 +101,21 @@ module gather_crossbar (
                    stage_g4 ? defer : '0;
 
   for (genvar bank = 0; bank < 24; bank++) begin : g_return
-    always_ff @(posedge clk) begin
-      if (capture[bank]) begin
-        return_word[32*bank +: 32] <= bank_rdata[32*bank +: 32];
-      end
+    logic        return_clock;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (return_clock)
+    );
+
+    always_ff @(posedge return_clock) begin
+      word <= bank_rdata[32*bank +: 32];
     end
+
+    assign return_word[32*bank +: 32] = word;
   end
 
   // Route bank bytes back to slots
