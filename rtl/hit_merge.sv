@@ -5,6 +5,7 @@ module hit_merge #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
   input  logic [1:0]            edge_code,
 
   input  logic                  out_valid,
@@ -100,13 +101,31 @@ module hit_merge #(
   // Queue tiles with hits and every block end
   assign in_store = out_valid && (|out_hit || out_block_end);
 
-  always_ff @(posedge clk) begin
-    if (in_store) begin
-      queue_hit[write_ptr] <= out_hit;
-      queue_place[write_ptr] <= in_place;
-      queue_half[write_ptr] <= out_half;
-      queue_end[write_ptr] <= out_block_end;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clock;
+    logic [LANES-1:0] hit;
+    place_t           place [LANES];
+    logic             half;
+    logic             block_end;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_store && write_ptr == PTR_BITS'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      hit <= out_hit;
+      place <= in_place;
+      half <= out_half;
+      block_end <= out_block_end;
     end
+
+    assign queue_hit[entry] = hit;
+    assign queue_place[entry] = place;
+    assign queue_half[entry] = half;
+    assign queue_end[entry] = block_end;
   end
 
   // Keep the block position per half, because a half holds one block until it is scanned

@@ -362,6 +362,7 @@ module trisoup_recon #(
   ) u_hit_merge (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .edge_code       (edge_code),
     .out_valid       (out_valid),
     .out_hit         (out_hit),

@@ -8,6 +8,7 @@ module hit_merge_tb #(
 
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
+  logic                 test_enable = 1'b0;
   logic [1:0]           edge_code = 2'd2;
   logic                 out_valid = 1'b0;
   logic [LANES-1:0]     out_hit = '0;

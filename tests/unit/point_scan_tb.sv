@@ -8,6 +8,7 @@ module point_scan_tb #(
 
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
+  logic                 test_enable = 1'b0;
   logic [1:0]           edge_code = 2'd1;
   logic [15:0]          origin_x = '0;
   logic [15:0]          origin_y = '0;
