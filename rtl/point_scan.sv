@@ -2,6 +2,7 @@
 module point_scan (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic [1:0]   edge_code,
   input  logic [15:0]  origin_x,
   input  logic [15:0]  origin_y,
@@ -210,12 +211,28 @@ module point_scan (
   end
 
   // Start the next block in half order
-  always_ff @(posedge clk) begin
-    if (start) begin
-      base_x[next_half] <= origin_x + ({10'd0, full_position[next_half][5:0]} << ({1'b0, edge_code} + 3'd2));
-      base_y[next_half] <= origin_y + ({10'd0, full_position[next_half][11:6]} << ({1'b0, edge_code} + 3'd2));
-      base_z[next_half] <= origin_z + ({6'd0, full_position[next_half][21:12]} << ({1'b0, edge_code} + 3'd2));
+  for (genvar half = 0; half < 2; half++) begin : g_base
+    logic        base_clock;
+    logic [15:0] x;
+    logic [15:0] y;
+    logic [15:0] z;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start && next_half == 1'(half)),
+      .test_enable (test_enable),
+      .gated_clk   (base_clock)
+    );
+
+    always_ff @(posedge base_clock) begin
+      x <= origin_x + ({10'd0, full_position[half][5:0]} << ({1'b0, edge_code} + 3'd2));
+      y <= origin_y + ({10'd0, full_position[half][11:6]} << ({1'b0, edge_code} + 3'd2));
+      z <= origin_z + ({6'd0, full_position[half][21:12]} << ({1'b0, edge_code} + 3'd2));
     end
+
+    assign base_x[half] = x;
+    assign base_y[half] = y;
+    assign base_z[half] = z;
   end
 
   // Read and clear each word of the half
@@ -281,13 +298,20 @@ module point_scan (
   end
 
   // Register the read word before the extraction
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      word_data <= scan_rdata;
-      word_half <= fetch_addr[4];
-      word_index <= fetch_addr[3:0];
-      word_last <= fetch_last;
-    end
+  logic word_clock;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (test_enable),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word_data <= scan_rdata;
+    word_half <= fetch_addr[4];
+    word_index <= fetch_addr[3:0];
+    word_last <= fetch_last;
   end
 
   always_comb begin
@@ -502,10 +526,22 @@ module point_scan (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      entry_data[write_slot] <= beat_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic         entry_clock;
+    logic [191:0] data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid && write_slot == 1'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= beat_data;
     end
+
+    assign entry_data[entry] = data;
   end
 
   always_ff @(posedge clk) begin

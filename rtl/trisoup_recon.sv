@@ -404,6 +404,7 @@ module trisoup_recon #(
   point_scan u_point_scan (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .edge_code       (edge_code),
     .origin_x        (origin_x),
     .origin_y        (origin_y),
