@@ -4,6 +4,7 @@ module ray_array #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_enable,
   input  logic [1:0]         edge_code,
 
   // Triangle buffer read side
@@ -110,20 +111,32 @@ module ray_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_word) begin
-      if (word_count == 2'd2) begin
-        word0 <= word1;
-      end else begin
-        word0 <= tr_data[WORD_BITS-1:0];
-      end
-      word1 <= tr_data[WORD_BITS-1:0];
-    end else if (tr_data_valid) begin
-      if (word_count == 2'd0) begin
-        word0 <= tr_data[WORD_BITS-1:0];
-      end
-      word1 <= tr_data[WORD_BITS-1:0];
-    end
+  // Load word1 only with a new word
+  // A pop without a new word leaves word1 unread until the next word
+  // arrives, so its clock stays off then.
+  logic word0_clock;
+  logic word1_clock;
+
+  clock_gate u_word0_gate (
+    .clk         (clk),
+    .enable      (pop_word || (tr_data_valid && word_count == 2'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (word0_clock)
+  );
+
+  clock_gate u_word1_gate (
+    .clk         (clk),
+    .enable      (tr_data_valid),
+    .test_enable (test_enable),
+    .gated_clk   (word1_clock)
+  );
+
+  always_ff @(posedge word0_clock) begin
+    word0 <= (pop_word && word_count == 2'd2) ? word1 : tr_data[WORD_BITS-1:0];
+  end
+
+  always_ff @(posedge word1_clock) begin
+    word1 <= tr_data[WORD_BITS-1:0];
   end
 
   // Coefficients, one axis of the head word per cycle
@@ -187,20 +200,45 @@ module ray_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_set) begin
-      set0 <= (set_count == 2'd1) ? coefficient_set : set1;
-      set1 <= (set_count == 2'd2) ? coefficient_set : set2;
-      set2 <= coefficient_set;
-    end else if (push_set) begin
-      if (set_count == 2'd0) begin
-        set0 <= coefficient_set;
-      end
-      if (set_count == 2'd1) begin
-        set1 <= coefficient_set;
-      end
-      set2 <= coefficient_set;
-    end
+  // Load set2 only on a push
+  // After a pop without a push, set2 is not read before the next push
+  // writes it, so pop_set is left out of its enable, which also keeps the
+  // issue logic off that gate.
+  logic set0_clock;
+  logic set1_clock;
+  logic set2_clock;
+
+  clock_gate u_set0_gate (
+    .clk         (clk),
+    .enable      (pop_set || (push_set && set_count == 2'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (set0_clock)
+  );
+
+  clock_gate u_set1_gate (
+    .clk         (clk),
+    .enable      (pop_set || (push_set && set_count == 2'd1)),
+    .test_enable (test_enable),
+    .gated_clk   (set1_clock)
+  );
+
+  clock_gate u_set2_gate (
+    .clk         (clk),
+    .enable      (push_set),
+    .test_enable (test_enable),
+    .gated_clk   (set2_clock)
+  );
+
+  always_ff @(posedge set0_clock) begin
+    set0 <= (pop_set && set_count != 2'd1) ? set1 : coefficient_set;
+  end
+
+  always_ff @(posedge set1_clock) begin
+    set1 <= (pop_set && set_count != 2'd2) ? set2 : coefficient_set;
+  end
+
+  always_ff @(posedge set2_clock) begin
+    set2 <= coefficient_set;
   end
 
   // Tile issue

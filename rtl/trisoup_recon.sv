@@ -338,6 +338,7 @@ module trisoup_recon #(
   ) u_ray_array (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (scan_en),
     .edge_code     (edge_code),
     .tr_available  (tr_available),
     .tr_take       (tr_take),

@@ -8,6 +8,7 @@ module ray_array_tb #(
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic test_enable = 1'b0;
 
   always #1 clk = ~clk;
 
@@ -33,6 +34,7 @@ module ray_array_tb #(
   ) u_array (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (test_enable),
     .edge_code     (edge_code),
     .tr_available  (tr_available),
     .tr_take       (tr_take),
@@ -229,6 +231,49 @@ module ray_array_tb #(
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // Follow the word and set queues entry by entry
+  // Only entries below the count are compared, because the registers above
+  // it may keep stale contents while their clocks are stopped.
+  logic [162:0] word_model [$];
+  logic [185:0] set_model [$];
+  int           queue_errors;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      word_model.delete();
+      set_model.delete();
+    end else begin
+      automatic int word_count = int'(u_array.word_count);
+      automatic int set_count = int'(u_array.set_count);
+      automatic bit wrong = 1'b0;
+
+      // Compare the held entries
+      if (word_count != word_model.size() || set_count != set_model.size()) begin
+        wrong = 1'b1;
+      end else begin
+        if (word_count >= 1 && u_array.word0 !== word_model[0]) wrong = 1'b1;
+        if (word_count >= 2 && u_array.word1 !== word_model[1]) wrong = 1'b1;
+        if (set_count >= 1 && u_array.set0 !== set_model[0]) wrong = 1'b1;
+        if (set_count >= 2 && u_array.set1 !== set_model[1]) wrong = 1'b1;
+        if (set_count >= 3 && u_array.set2 !== set_model[2]) wrong = 1'b1;
+      end
+      if (wrong) begin
+        errors++;
+        queue_errors++;
+        if (queue_errors <= 5) begin
+          $display("ray_array_tb: queue entries differ at cycle %0d, %0d words and %0d sets held, %0d and %0d expected",
+                   cycle, word_count, set_count, word_model.size(), set_model.size());
+        end
+      end
+
+      // Step the model as the queues step on this edge
+      if (u_array.pop_word && word_model.size() != 0) word_model.pop_front();
+      if (u_array.tr_data_valid) word_model.push_back(tr_data[162:0]);
+      if (u_array.pop_set && set_model.size() != 0) set_model.pop_front();
+      if (u_array.push_set) set_model.push_back(u_array.coefficient_set);
+    end
   end
 
   always @(posedge clk) begin
