@@ -8,7 +8,7 @@ PROBE_DIR ?= $(BUILD)/probe
 PROBE_THREADS ?= 4
 PROBE_FILES = $(shell cd $(PROJECT_DIR) && python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
-.PHONY: probe
+.PHONY: probe gate-probe
 
 probe:
 	@mkdir -p $(PROBE_DIR)
@@ -17,3 +17,20 @@ probe:
 	  $(RESET_MACROS) $(RESET_CELLS) $(PROBE_FILES) tests/probe/pipeline_probe.sv > $(PROBE_DIR)/build.log 2>&1 || \
 	  { tail -20 $(PROBE_DIR)/build.log; exit 1; }
 	cd $(PROJECT_DIR) && python3 tests/probe/probe_runs.py --probe $(PROBE_DIR)/obj/probe --out $(PROBE_DIR)
+
+# Clock gate probe
+# Binds a counter to every clock gate and runs one testbench run, workload
+# unless GATE_PROBE_TEST names another, to report the share of cycles in
+# which each gate is open.
+
+GATE_PROBE_DIR ?= $(BUILD)/gate_probe
+GATE_PROBE_TEST ?= workload
+
+gate-probe:
+	@mkdir -p $(GATE_PROBE_DIR)
+	cd $(PROJECT_DIR) && poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(GATE_PROBE_DIR)/obj --top-module gate_probe -o probe -j $(PROBE_THREADS) -Irtl \
+	  $(RESET_MACROS) $(RESET_CELLS) $(PROBE_FILES) tests/probe/gate_probe.sv > $(GATE_PROBE_DIR)/build.log 2>&1 || \
+	  { tail -20 $(GATE_PROBE_DIR)/build.log; exit 1; }
+	cd $(PROJECT_DIR) && python3 tests/probe/gate_runs.py --probe $(GATE_PROBE_DIR)/obj/probe \
+	  --out $(GATE_PROBE_DIR) --test $(GATE_PROBE_TEST)
