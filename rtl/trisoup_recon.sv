@@ -340,6 +340,7 @@ module trisoup_recon #(
   ) u_ray_array (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (scan_en),
     .edge_code     (edge_code),
     .tr_available  (tr_available),
     .tr_take       (tr_take),
@@ -364,6 +365,7 @@ module trisoup_recon #(
   ) u_hit_merge (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .edge_code       (edge_code),
     .out_valid       (out_valid),
     .out_hit         (out_hit),
@@ -406,6 +408,7 @@ module trisoup_recon #(
   point_scan u_point_scan (
     .clk             (clk),
     .rst             (rst),
+    .test_enable     (scan_en),
     .edge_code       (edge_code),
     .origin_x        (origin_x),
     .origin_y        (origin_y),
