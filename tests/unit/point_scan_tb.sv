@@ -6,7 +6,6 @@ module point_scan_tb #(
   parameter int LANE_PIPE = 8
 );
 
-  logic         test_enable = 1'b0;
   logic                 clk = 1'b0;
   logic                 rst = 1'b1;
   logic                 test_enable = 1'b0;
