@@ -251,3 +251,43 @@ own beside this table.
      - 0
      - 0
      - 84,059
+   * - 17a
+     - macro gates ICGx1
+     - 309.42 x 154.71
+     - clock tree
+     - -104.3
+     - -43,138
+     - 28.0
+     - not run
+     - not run
+     - 84,153
+   * - 17c
+     - macro gates ICGx4
+     - 309.42 x 154.71
+     - GDS (overflow waived for the experiment)
+     - +16.9
+     - 0
+     - 15.1 (fast)
+     - 7
+     - 0
+     - 84,153
+   * - 18
+     - macro gates off the pin columns (17e), sign-off
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS, utilization 62.1% over the own check
+     - +11.9
+     - 0
+     - 13.7 (fast)
+     - 0
+     - 0
+     - 84,153
+   * - 19
+     - macro and enable-flop gates, sign-off
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS, global route overflow open
+     - +3.2
+     - 0
+     - 11.5 (fast)
+     - 18
+     - 0
+     - 77,873
