@@ -729,7 +729,9 @@ a row beside them would be shorter than 14 um.
 Pins: the record port on the west edge and the point port on the east edge,
 each one group on M4 and M6 in bit order, with no macro between the point
 port and its output registers; APB, clocks, resets, scan and ``test_mode`` on
-the south edge on M5, with ``clk`` at the middle of the south edge. Signals
+the south edge on M5, with ``clk`` at the middle of the south edge and every
+other south pin east of the south triangle buffer, where no macro stands in
+its way into the core. Signals
 use M1 to M7. M8 and M9 carry power only.
 
 The die is a 2:1 rectangle, long axis west to east, sized at the RTL freeze

@@ -245,6 +245,23 @@ foreach bterm [lsort -dictionary -index 1 [lmap term [$block getBTerms] {list $t
     fail "port $name is on $layer, not on $layers"
   }
 
+  # Keep macros out of the pins' way into the core
+  # A macro close to the edge in front of a pin leaves its wire no room to
+  # turn, so it runs along the die edge to the first free gcell.
+  set clearance [expr {$::env(FLOOR_PIN_MACRO_CLEARANCE) * $dbu}]
+  set centre [expr {($edge eq "south") ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    switch $edge {
+      south {set distance [expr {[$box yMin] - [$die yMin]}]; set low [$box xMin]; set high [$box xMax]}
+      west {set distance [expr {[$box xMin] - [$die xMin]}]; set low [$box yMin]; set high [$box yMax]}
+      east {set distance [expr {[$die xMax] - [$box xMax]}]; set low [$box yMin]; set high [$box yMax]}
+    }
+    if {$distance < $clearance && $centre >= $low && $centre <= $high} {
+      fail [format "port %s lies in front of %s, %.2f um from the %s edge" $name [$macro getName] [um $distance] $edge]
+    }
+  }
+
   # Follow bit order within each bus
   if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
     if {[dict exists $last_position $bus] && $position < [dict get $last_position $bus]} {
@@ -258,7 +275,7 @@ set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 if {abs([lindex $clock_place 1] - $middle) > 2 * $dbu} {
   fail "clk is [format %.1f [um [expr {[lindex $clock_place 1] - $middle}]]] um from the middle of the south edge"
 }
-pass "port sides, layers and bit order checked"
+pass "port sides, layers, bit order and macro clearance checked"
 
 # Check that the point port is one group facing its output registers
 set section point_port

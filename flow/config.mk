@@ -41,6 +41,8 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 # Largest gap between neighbouring pins of one port group
 export FLOOR_PORT_GROUP_GAP = 2.0
+# Least distance from a pin's edge to a macro that stands in front of it
+export FLOOR_PIN_MACRO_CLEARANCE = 10.0
 
 # Placement
 export PLACE_DENSITY = 0.60
