@@ -15,7 +15,8 @@ trisoup_recon. The design, its clocking and its power grid are described in
 the specification (Trisoup reconstructor ``trisoup_recon``).
 
 Figures that depend on the layout are given in tables, each with the run
-that produced it. Run 15 is the layout that ``make signoff`` built, and
+that produced it. Run 20 is the layout of commit 0ff578c, which
+``make signoff SIGNOFF_ARGS=--record`` built and signed off, and
 ``make port-report`` measures its pins, clock arrivals, port slacks and scan
 chains.
 
@@ -114,7 +115,7 @@ east on the south edge. The groups follow each other in the order of the
 table. The function of each port is given in the document Interface of
 trisoup_recon, section Ports.
 
-Run 15 layout (make port-report), pins read from the final DEF, with
+Run 20 layout (make port-report), pins read from the final DEF, with
 positions at pin centres:
 
 ======  ===============================================  =====  ====================  ==========
@@ -126,20 +127,25 @@ east    ``m_axis_tdata[0]`` to ``[191]``,                M4     y 3.084 to 24.01
         ``m_axis_tkeep[0]`` to ``[23]``,
         ``m_axis_tlast``, ``m_axis_tvalid``,
         ``m_axis_tready``
-south   ``apb_pclk``, ``apb_presetn``, ``apb_psel``,     M5     x 144.684 to 152.652  0.096
+south   ``clk``                                          M5     x 155.148
+south   ``apb_pclk``, ``apb_presetn``, ``apb_psel``,     M5     x 210.012 to 241.884  0.384
         ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
         ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
         ``apb_pslverr``, ``rst_n``
-south   ``clk``                                          M5     x 155.148
-south   ``test_mode``, ``scan_en``,                      M5     x 191.532 to 194.700  0.096
+south   ``test_mode``, ``scan_en``,                      M5     x 243.036 to 255.708  0.384
         ``scan_in[0]`` to ``[15]``,
         ``scan_out[0]`` to ``[15]``
 ======  ===============================================  =====  ====================  ==========
 
-The layout flow fixes the edges, layers and order of every group and puts
-``clk`` within 2 um of the middle of the south edge (154.71 um). The
-positions along an edge are chosen by the pin placer within those limits, so
-take them from the LEF of the layout you integrate.
+The layout flow fixes the edges, layers and order of every group, and it
+places the south pins itself. ``clk`` stays within 0.5 um of the middle of
+the south edge (154.71 um). The control group starts at x = 210 um and the
+test group at x = 243 um, each in bit order at every eighth M5 track
+(0.384 um), east of the south triangle buffer. No pin is placed under the
+banks, because pins there left global route one track over capacity in
+run 19. The west and east groups are placed by the pin placer within their
+edge, group and order limits, so take their positions from the LEF of the
+layout you integrate.
 
 Timing at the boundary
 ======================
@@ -155,7 +161,7 @@ delay below. A neighbour clocked later than that mean loses the difference
 from its share of the budget, and one clocked earlier loses it from the hold
 margins given in `Hold at the ports`_.
 
-Run 15 layout (make port-report), clock arrival at the register clock pins
+Run 20 layout (make port-report), clock arrival at the register clock pins
 after the clock tree, midway between early and late, from the extracted
 SPEF. Each corner and mode was timed in a session of its own, with the
 functional SDC and, for the rows marked shift, the shift SDC. The rows of a
@@ -164,27 +170,29 @@ port group give the registers that its paths start or end at.
 =============================  ======================  ======================
 Registers                      SS, mean (min to max)   FF, mean (min to max)
 =============================  ======================  ======================
-every ``clk`` register         280.6 (269.8 to 296.1)  164.1 (156.3 to 174.6)
-every ``apb_pclk`` register    154.4 (152.1 to 158.8)  87.8 (86.0 to 92.2)
-record inputs, registers       280.5 (275.5 to 282.4)  163.1 (161.3 to 165.4)
-record inputs, buffer macros   298.6 (294.0 to 302.5)  171.6 (167.0 to 174.9)
-``s_axis_tready``              280.4                   161.5
-point outputs                  278.7 (275.7 to 280.4)  163.1 (161.1 to 164.6)
-``m_axis_tready``              278.1 (276.4 to 279.0)  162.7 (162.1 to 163.3)
-``scan_in`` (shift)            281.0 (276.0 to 287.4)  164.3 (161.1 to 170.3)
-``scan_out`` (shift)           281.4 (275.3 to 289.9)  165.4 (161.0 to 170.7)
-APB inputs                     154.4 (152.5 to 155.7)  87.6 (86.0 to 88.9)
-APB outputs                    154.4 (152.5 to 155.5)  87.6 (86.0 to 88.9)
-APB inputs (shift)             275.4 (273.5 to 276.8)  159.8 (158.2 to 161.1)
-APB outputs (shift)            275.4 (273.5 to 276.6)  159.8 (158.2 to 161.1)
+every ``clk`` register         275.3 (258.3 to 302.2)  163.9 (149.4 to 181.9)
+every ``apb_pclk`` register    103.5 (96.5 to 107.1)   60.9 (54.3 to 66.8)
+record inputs, registers       275.1 (258.7 to 287.0)  168.1 (155.2 to 173.7)
+record inputs, buffer macros   252.4 (217.5 to 321.3)  148.8 (124.0 to 189.8)
+``s_axis_tready``              265.5                   156.3
+point outputs                  266.0 (263.3 to 275.9)  158.2 (156.0 to 166.2)
+``m_axis_tready``              273.7 (272.1 to 276.1)  164.0 (162.4 to 166.4)
+``scan_in`` (shift)            271.5 (259.2 to 294.3)  162.0 (154.5 to 177.0)
+``scan_out`` (shift)           279.5 (265.3 to 291.7)  167.3 (154.9 to 175.7)
+APB inputs                     103.2 (96.7 to 104.5)   60.5 (54.3 to 61.9)
+APB outputs                    102.4 (96.7 to 103.0)   59.7 (54.3 to 60.4)
+APB inputs (shift)             259.4 (252.9 to 260.7)  154.6 (148.4 to 156.0)
+APB outputs (shift)            258.6 (252.9 to 259.2)  153.8 (148.4 to 154.5)
 =============================  ======================  ======================
 
-All times are in ps from the edge at the pin. The record buffer's write
-clock pins (``wclk`` of the four register files) arrive 13 to 22 ps after
-the mean at SS (run 15), so the record data into the macros has less setup
-margin than the rest of the port. The rows for every ``clk`` and
-``apb_pclk`` register leave out the macros, whose clock pins are given with
-their port group. In shift the control
+All times are in ps from the edge at the pin. Every macro clock pin and 76
+register groups are clocked through clock gates (see the specification,
+section Clock gating), and the rows include the gated registers. The record
+buffer's gated write clock pins (``wclk`` of the four register files)
+arrive from 58 ps before to 46 ps after the mean at SS (run 20), and the
+record data into the macros has the least hold margin of the port at FF.
+The rows for every ``clk`` and ``apb_pclk`` register leave out the macros,
+whose clock pins are given with their port group. In shift the control
 domain is clocked from ``clk`` through its clock mux, so its registers
 arrive with the ``clk`` tree.
 
@@ -226,26 +234,27 @@ The block was also timed with these conditions, which the chip must keep:
 Margins at the ports
 --------------------
 
-Run 15 layout (make port-report), worst slack of each port group with the
+Run 20 layout (make port-report), worst slack of each port group with the
 budgets above, from the extracted SPEF at each corner. The scan ports are
 given in shift, the rest in func.
 
 =====================  ==========  ==========  ==========  ==========
 Ports                  Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-record inputs          5.8         34.2        187.1       21.9
-``s_axis_tready``      158.4       194.0       255.9       91.0
-point outputs          35.2        71.9        159.4       30.1
-``m_axis_tready``      68.2        64.0        201.0       27.2
-APB inputs             4338.5      52.0        4781.3      24.4
-APB outputs            4927.5      120.6       5068.5      58.4
-``scan_in``            7599.7      45.1        7800.6      14.6
-``scan_out``           7654.3      102.1       7784.5      51.7
+record inputs          7.0         55.8        195.4       11.2
+``s_axis_tready``      123.1       163.1       260.8       86.3
+point outputs          10.3        55.6        162.8       27.7
+``m_axis_tready``      46.1        68.0        189.6       22.8
+APB inputs             4408.4      48.4        4827.5      16.2
+APB outputs            4977.5      113.8       5098.1      48.9
+``scan_in``            7695.4      41.5        7837.4      12.4
+``scan_out``           7651.8      111.7       7805.8      47.0
 =====================  ==========  ==========  ==========  ==========
 
-Slacks are in ps. The record inputs have the least setup margin at SS. They
-end at the write data pins of the record buffer, so do not add delay on the
-decoder's side beyond its 280 ps.
+Slacks are in ps. The record inputs have the least setup margin at SS, at
+the record buffer's register ``accepted_by[0]``, and the point outputs come
+next, at ``m_axis_tlast``. Do not add delay on the decoder's side beyond its
+280 ps, or in the channel beyond the writer's 355 ps.
 
 Hold at the ports
 -----------------
@@ -254,20 +263,32 @@ Every input was timed for hold with a minimum input delay of 0, counted from
 the block's mean clock arrival. A signal at an input must therefore not
 change before the block's registers are clocked. This holds for a neighbour
 register whose clock is balanced to the block's mean arrival, and the hold
-slacks above give what is left at FF. In run 15 the least is 14.6 ps on
-the scan inputs and 21.9 ps on the record data into the record buffer.
+slacks above give what is left at FF. In run 20 the least is 11.2 ps on
+the record data into the write data of the record buffer's macros, and
+12.4 ps on the scan inputs.
+
+The record port's hold at FF relies on the decoder. Its clock-to-output and
+its drive must be at least those of the stated driver
+(``BUFx2_ASAP7_75t_R``), with which the block was signed off. The sessions
+that write the timing models drive the inputs ideally, because a driving
+cell there would be folded into every arc of the model. At FF those sessions
+read a hold slack of -5.6 ps (func) and -6.7 ps (shift) on ``s_axis_tdata``
+into the write data of ``u_record_buffer.g_part[3]`` (run 20), and a chip
+session that drives the models' inputs ideally will read the same.
 
 The scan inputs need care in the chip, because they are driven from the
 tester or a test controller and not from a balanced neighbour. In shift, the
 data at ``scan_in`` must arrive no earlier than the block's mean clock
-arrival of the same edge (164 ps after the ``clk`` pin at FF, run 15), so
+arrival of the same edge (164 ps after the ``clk`` pin at FF, run 20), so
 add hold delay on the chip's side where its scan path is shorter than its
-clock path to the block.
+clock path to the block. Even with ideal inputs, the shift model's own
+session at FF meets hold on every scan input in run 20 (worst
+``scan_in[14]``, +4.0 ps, against -9.3 ps in release 1.1).
 
 Every output was timed with a minimum output delay of 0. An output changes
 roughly the hold slack above plus the 8 ps hold uncertainty after the
-block's mean clock arrival, or later (about 38 ps at FF on the point port
-in run 15). The chip's receiving register must meet its own hold with that.
+block's mean clock arrival, or later (about 36 ps at FF on the point port
+in run 20). The chip's receiving register must meet its own hold with that.
 
 Exceptions outside the Liberty models
 -------------------------------------
@@ -284,8 +305,8 @@ and ``scan_en`` (0 in func, 1 in shift)  ``test_mode`` and ``scan_en`` at 0, and
                                          models with both at 1. Neither pin has a timing
                                          arc in any model.
 ``set_max_delay 2000 -from scan_in*``    In func, the chain whose first flop is in the
-``-to [get_clocks apb_pclk]``            control domain (``scan_in[9]`` in run 15) has a
-                                         setup arc against ``apb_pclk``. Declare the
+``-to [get_clocks apb_pclk]``            control domain (``scan_in[10]`` in run 20) has
+                                         a setup arc against ``apb_pclk``. Declare the
                                          scan inputs false paths in func, or give them the
                                          same 2 ns bound.
 ``set_max_delay 709`` and                Both resets are asynchronous and are synchronized
@@ -299,9 +320,9 @@ and ``set_false_path -hold`` between     inside the block. Declare the two clock
 =======================================  ===================================================
 
 The block has no multicycle paths. ``scan_en`` has no timed path in either
-mode, because each mode holds it constant. In run 15 (make port-report, with
-the case on ``scan_en`` lifted) it reaches its farthest scan flop 1.80 ns
-(SS) and 0.89 ns (FF) after it changes at the pin. Switch it only while
+mode, because each mode holds it constant. In run 20 (make port-report, with
+the case on ``scan_en`` lifted) it reaches its farthest scan flop 2.18 ns
+(SS) and 1.07 ns (FF) after it changes at the pin. Switch it only while
 ``clk`` is stopped or at least one shift cycle (10 ns) ahead of the first
 edge that uses it.
 
@@ -365,7 +386,7 @@ data inverts at every stage, and a chain of odd length returns the shifted
 stream inverted. No chain ends on a synchronizer stage or in the control
 domain.
 
-Run 15 layout (make port-report). Each chain was followed in the routed
+Run 20 layout (make port-report). Each chain was followed in the routed
 netlist from its ``scan_out`` back to its ``scan_in``, and it inverts where
 the count of its flops and inverters is odd. The last column gives the
 domain of the chain's first flop in func. The scan pins are on M5 on the
@@ -374,25 +395,25 @@ south edge, at the positions of the final DEF.
 =====  ========  =========  ====================  ====================  =========
 Chain  Flops     Inverts    ``scan_in`` x (um)    ``scan_out`` x (um)   First flop
 =====  ========  =========  ====================  ====================  =========
-0      1,330     no         191.724               193.260               clk
-1      1,331     yes        191.820               193.356               clk
-2      1,331     yes        191.916               193.452               clk
-3      1,330     no         192.012               193.548               clk
-4      1,331     yes        192.108               193.644               clk
-5      1,331     yes        192.204               193.740               clk
-6      1,330     no         192.300               193.836               clk
-7      1,331     yes        192.396               193.932               clk
-8      1,331     yes        192.492               194.028               clk
-9      1,330     no         192.588               194.124               control
-10     1,331     yes        192.684               194.220               clk
-11     1,331     yes        192.780               194.316               clk
-12     1,330     no         192.876               194.412               clk
-13     1,331     yes        192.972               194.508               clk
-14     1,331     yes        193.068               194.604               clk
-15     1,331     yes        193.164               194.700               clk
+0      1,330     no         243.804               249.948               clk
+1      1,331     yes        244.188               250.332               clk
+2      1,331     yes        244.572               250.716               clk
+3      1,330     no         244.956               251.100               clk
+4      1,331     yes        245.340               251.484               clk
+5      1,331     yes        245.724               251.868               clk
+6      1,330     no         246.108               252.252               clk
+7      1,331     yes        246.492               252.636               clk
+8      1,331     yes        246.876               253.020               clk
+9      1,330     no         247.260               253.404               clk
+10     1,331     yes        247.644               253.788               control
+11     1,331     yes        248.028               254.172               clk
+12     1,330     no         248.412               254.556               clk
+13     1,331     yes        248.796               254.940               clk
+14     1,331     yes        249.180               255.324               clk
+15     1,331     yes        249.564               255.708               clk
 =====  ========  =========  ====================  ====================  =========
 
-A shift through every chain takes 1,331 cycles. In run 15 the 16 chains
+A shift through every chain takes 1,331 cycles. In run 20 the 16 chains
 hold all 21,291 flops. With four copies the chip has 64 such chains, unless
 it joins them.
 
@@ -431,31 +452,41 @@ which have no strap 6.4 um further west). The analysis fed each pad at five poin
 those straps. That gives 28 ``VDD`` and 27 ``VSS`` bumps, with 405 feed
 points on each rail.
 
-Run 15 layout, drop analysis of the sign-off run (power of the workload run
+Run 20 layout, drop analysis of the sign-off run (power of the workload run
 at TT, 0.7 V):
 
 ================================  ==============================================
 Figure                            Value
 ================================  ==============================================
-power, logic                      54.9 mW
-power, macros as sign-off counts  245.5 mW (the kit Liberty's internal power plus
+power, logic                      41.7 mW
+power, macros as sign-off counts  59.8 mW (the kit Liberty's power, 9.0 mW, plus
                                   the limits' figure at one read per cycle)
 power, macros as estimated by     50.8 mW
 the specification
-power analysed                    300.3 mW, the larger total
-current per rail                  429 mA
-current per feed point, average   1.06 mA
-current per bump, average         15.3 mA ``VDD``, 15.9 mA ``VSS``
-static drop, ``VDD``              1.41% (9.85 mV)
-static drop, ``VSS``              1.44% (10.1 mV)
+power analysed                    101.4 mW, the larger total
+current per rail                  145 mA
+current per feed point, average   0.36 mA
+current per bump, average         5.2 mA ``VDD``, 5.4 mA ``VSS``
+static drop, ``VDD``              0.32% (2.25 mV)
+static drop, ``VSS``              0.32% (2.22 mV)
 limit                             2% per rail
 ================================  ==============================================
 
 The drop is counted from the feed points, which the analysis held at the
 supply voltage. Any drop in the chip's own grid, bumps and package up to
 those points adds to the block's figure. The macro power is an estimate from
-the macros' typical views at one read per cycle, so the drop is an estimate
-as well.
+the macros' typical views and the limits' figure at one read per cycle, so
+the drop is an estimate as well.
+
+The figures above hold for the workload run, in which the clock gates hold
+the macro clocks and the gated registers still in most cycles. Run 15
+(release 1.1) clocked every macro in every cycle and read 1.44% at
+300.3 mW on the same grid and feed. That drop bounds the drop of any
+workload whose data activity at each instance is at most that of the
+workload run, because with every gate open each instance draws what it drew
+in run 15, plus the gates' own power (see the specification, section Clock
+gating). It does not bound a workload with more data switching than the
+workload run, which neither run 15 nor run 20 analysed.
 
 Routing over the block
 ----------------------

@@ -639,7 +639,8 @@ was answered as follows:
   With the hold-off the APB side no longer reads the synchronizer in the
   cycles where the mutant differs, and the mutant check of run 15 proved
   that it changes no output and drew another in its place.
-* Mutant 107 inverts ``!set0.empty`` in the ray array's spill term, and no
+* Mutant 106 (107 in release 1.1, whose RTL drew one more site ahead of it)
+  inverts ``!set0.empty`` in the ray array's spill term, and no
   test can catch it at six lanes. An empty set always starts at ray 0 and
   its one tile ends at ray 6, below the ``E * E`` rays of an axis, so it
   never spills either way. A tile that spills is never the first tile of its set (it is
@@ -649,7 +650,9 @@ was answered as follows:
   12 lanes or more, where a set's first tile can spill.
 
 In run 15 the check caught 30 of 30 over the whole RTL (two more proved
-equivalent) and 19 of 20 in control logic, mutant 107 the one survivor.
+equivalent) and 19 of 20 in control logic, mutant 107 the one survivor. Run
+20, on the gated RTL, gave the same counts with the same survivor, now
+drawn as mutant 106.
 Two weaknesses remain. Only the pacing of ``deferred_e4`` makes its reads
 land in G4, and nothing at the ports shows that they did. The spill
 hold-off of the ray array is dead logic at six lanes.

@@ -291,3 +291,13 @@ own beside this table.
      - 18
      - 0
      - 77,873
+   * - 20
+     - run 19's RTL, south pins off the bank row, sign-off
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS
+     - +10.3
+     - 0
+     - 5.6 (fast)
+     - 0
+     - 0
+     - 77,873
