@@ -301,3 +301,13 @@ own beside this table.
      - 0
      - 0
      - 77,873
+   * - 21
+     - release 1.2 (commit 5110ad9), make release
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS under the release bars
+     - +10.3
+     - 0
+     - 5.6 (fast)
+     - 0
+     - 0
+     - 77,873
