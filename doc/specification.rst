@@ -853,14 +853,17 @@ Macro pin                      Enable        Source of the enable               
 =============================  ============  ====================================  ================
 edge bank ``clk`` (24)         ``ce``        gather hub register ``bank_ce``       0.3%
 triangle buffer ``clk`` (2)    ``ce``        write or read handshake of the cycle  3.4%
-bitmap ``rclk`` (8)            ``ren``       point scan register ``scan_ren``      1.7%
-bitmap ``wclk`` (8)            ``wen``       hit merge ``bank_wen`` or an erase    8.5%
+bitmap ``rclk`` and ``wclk``   ``ren`` or    point scan register ``scan_ren``,     8.5% (2)
+(8, one gate each)             ``wen``       hit merge ``bank_wen`` or an erase
 record buffer ``rclk`` (4)     ``ren``       head change (see below)               1.3%
 record buffer ``wclk`` (4)     ``wen``       accepted beat                         1.3%
 =============================  ============  ====================================  ================
 
 (1) Share of the cycles of run ``workload``, from the activity probe
-(``make activity-probe``).
+(``make activity-probe``). (2) From the gate probe (``make gate-probe``), 8.1%
+to 8.8% by bank. Before the two pins shared a gate, ``rclk`` was open in 1.7%
+and ``wclk`` in 8.5% of the cycles, because every scan read comes with a
+clear.
 
 Each term of each enable is needed. With a term taken out of a gate's
 enable in a copy of the RTL, these runs of the locked testbench fail
@@ -898,6 +901,17 @@ behind the head, and in the cycle after a record enters an empty buffer.
 ``rec_valid`` stays high until the take, and the output holds the head
 because ``rclk`` has no edge in between. The edge store's record path
 depends on that hold.
+
+A bitmap bank's two pins share one gate. A scan reads a word and clears it
+in the same cycle, and the read must return the old word. The macro does so
+when both pins rise together, but its timing view has no arc between
+``rclk`` and ``wclk``, so no timing check would bound a skew between two
+gates. On one net the two pins cannot skew. The gate then also opens in
+erase and hit cycles, in which the read port returns a word that nothing
+takes, because the point scan takes the read word only in the cycle after
+``scan_ren``. The record buffer never reads the word that it writes in the
+same cycle (a read needs the read pointer to differ from the write
+pointer), so its two gates stay.
 
 In the layout, each gate's clock input joins the register tree at the level
 of the leaves that clock the macro's request and return registers, and the

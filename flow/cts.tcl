@@ -6,8 +6,11 @@ set block [ord::get_db_block]
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the registers around them. Each macro clock pin is fed by its own
 # clock gate, so the gate's clock input is left open here and joined to the
-# register tree afterwards, and the net from the gate to the pin is kept.
+# register tree afterwards, and the net from the gate to the pin is kept. A
+# bitmap bank's two clock pins share one gate.
 set ::macro_clock_gates {}
+set gate_pins [dict create]
+set gate_macros [dict create]
 foreach instance [$block getInsts] {
   if {![[$instance getMaster] isBlock]} {
     continue
@@ -26,9 +29,13 @@ foreach instance [$block getInsts] {
     if {$gate eq ""} {
       error "cts: [$instance getName]/$pin_name is not fed by a clock gate"
     }
-    lappend ::macro_clock_gates [list [$gate getName] [$instance getName] $pin_name]
-    [$gate findITerm CLK] disconnect
+    dict lappend gate_pins [$gate getName] $pin_name
+    dict set gate_macros [$gate getName] [$instance getName]
   }
+}
+dict for {gate_name pins} $gate_pins {
+  lappend ::macro_clock_gates [list $gate_name [dict get $gate_macros $gate_name] $pins]
+  [[$block findInst $gate_name] findITerm CLK] disconnect
 }
 puts "cts: [llength $::macro_clock_gates] macro clock gates taken off the tree"
 

@@ -11,27 +11,25 @@ module regfile_32x46 (
   input  logic [45:0] wmask
 );
 
-  logic read_clk;
-  logic write_clk;
+  logic access;
+  logic bank_clk;
 
-  // Clock each port only in cycles with an access to it
-  clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (ren),
-    .test_enable (test_enable),
-    .gated_clk   (read_clk)
-  );
+  // Clock both ports from one gate
+  // A scan reads and clears the same word in one cycle and needs the old
+  // word, which the macro returns only while both of its clock pins rise
+  // together. Its view has no arc between them, so they share one net.
+  assign access = ren || wen;
 
-  clock_gate u_write_gate (
+  clock_gate u_gate (
     .clk         (clk),
-    .enable      (wen),
+    .enable      (access),
     .test_enable (test_enable),
-    .gated_clk   (write_clk)
+    .gated_clk   (bank_clk)
   );
 
   fakeregfile_32x46 u_macro (
-    .rclk      (read_clk),
-    .wclk      (write_clk),
+    .rclk      (bank_clk),
+    .wclk      (bank_clk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata),
