@@ -83,12 +83,20 @@ export SHIFT_HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Post-route ECO
-# The ECO repairs every scene of both modes to these margins on extracted
-# wires. Hold keeps 15 ps, because the block's hold reads a few ps worse in
-# a chip's flat timing than alone, and sign-off's extraction a few ps worse
-# than the flow's.
+# The ECO repairs every scene of both modes, and of the views' model
+# constraints, to these margins on the sign-off extraction. The flow reads
+# setup no better than sign-off, and hold up to 3.9 ps better on port paths
+# (run 22). Hold keeps 6 ps at sign-off on top of that, because a block's
+# hold reads 4 to 6 ps worse in a chip's flat timing than alone.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 15
+export ECO_HOLD_MARGIN = 10
+export ECO_ROUNDS = 3
+
+# Routed parasitics
+# Routed timing reads the sign-off extraction, run by the open tool on a DEF
+# with the platform's cut resistances, at the ECO and the final stage.
+export EXTRACT_RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
+export EXTRACT_SHELL = openroad -no_init -no_splash -threads 1 -exit
 
 # Global route
 # Repair setup and hold again on global-route parasitics. It was left out

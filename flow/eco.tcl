@@ -6,31 +6,11 @@ set out_dir $::env(ECO_OUT)
 file mkdir $out_dir
 set started [clock seconds]
 
-# Read both modes
-# The functional SDC is read again with the tree built, as after the clock
-# tree, so that the port budgets count from the clock's mean arrival.
-set ::clock_tree_built 1
-set_mode func
-source $::env(CTS_SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-set_mode func
+# Read both modes and the model modes
+source $::env(FLOW_DIR)/routed_timing.tcl
+read_routed_modes $out_dir
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# Extract the routed wires and read them at every scene
-# Each scene reads the SPEF on its own, because one plain read leaves the
-# fast corner with the slow corner's values.
-proc annotate_extracted {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $spef
-  }
-  file delete $spef
 }
 
 # Take the slack of every scene, in ps
@@ -47,16 +27,16 @@ proc scene_slacks {} {
 
 # Write slack by mode and corner, before and after
 proc write_slack_table {report before after} {
-  puts $report [format "%-6s %-5s %-6s %10s %10s %10s %10s" mode corner when setup_wns setup_tns hold_wns hold_tns]
+  puts $report [format "%-11s %-5s %-6s %10s %10s %10s %10s" mode corner when setup_wns setup_tns hold_wns hold_tns]
   foreach {name values} $before {
-    if {[string match shift_* $name]} {
-      lassign [list shift [string range $name 6 end]] mode corner
-    } else {
+    if {$name in {slow fast}} {
       lassign [list func $name] mode corner
+    } else {
+      regexp {^(.*)_([^_]+)$} $name -> mode corner
     }
-    puts $report [format "%-6s %-5s %-6s %10.2f %10.2f %10.2f %10.2f" $mode $corner before {*}$values]
+    puts $report [format "%-11s %-5s %-6s %10.2f %10.2f %10.2f %10.2f" $mode $corner before {*}$values]
     if {[dict exists $after $name]} {
-      puts $report [format "%-6s %-5s %-6s %10.2f %10.2f %10.2f %10.2f" $mode $corner after {*}[dict get $after $name]]
+      puts $report [format "%-11s %-5s %-6s %10.2f %10.2f %10.2f %10.2f" $mode $corner after {*}[dict get $after $name]]
     }
   }
 }
@@ -86,26 +66,26 @@ proc net_pins {block} {
 }
 
 # Time the routed layout
-annotate_extracted $out_dir/pre_eco.spef
+read_routed_parasitics $out_dir/pre_eco.spef
+file delete $out_dir/pre_eco.spef
 set before [scene_slacks]
 foreach {name values} $before {
   lassign $values setup_wns setup_tns hold_wns hold_tns
-  puts [format "eco: before %-10s setup %7.1f ps  hold %7.1f ps" $name $setup_wns $hold_wns]
+  puts [format "eco: before %-16s setup %7.1f ps  hold %7.1f ps" $name $setup_wns $hold_wns]
 }
 
 # Decide what fails
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set repair_setup 0
-set repair_hold 0
-foreach {name values} $before {
-  lassign $values setup_wns setup_tns hold_wns hold_tns
-  if {$setup_wns < $setup_margin} {
-    set repair_setup 1
+proc short_scenes {slacks setup_margin hold_margin} {
+  set short {}
+  foreach {name values} $slacks {
+    lassign $values setup_wns setup_tns hold_wns hold_tns
+    if {$setup_wns < $setup_margin || $hold_wns < $hold_margin} {
+      lappend short $name
+    }
   }
-  if {$hold_wns < $hold_margin} {
-    set repair_hold 1
-  }
+  return $short
 }
 
 # Open the report
@@ -114,7 +94,7 @@ puts $report "ECO on $::env(ECO_INPUT)"
 puts $report [format "margins: setup %s ps, hold %s ps (every scene)" $setup_margin $hold_margin]
 
 # Pass an untouched layout on
-if {!$repair_setup && !$repair_hold} {
+if {![llength [short_scenes $before $setup_margin $hold_margin]]} {
   puts $report "status: no change (every scene meets its margins), database copied unchanged"
   puts $report ""
   write_slack_table $report $before {}
@@ -124,52 +104,147 @@ if {!$repair_setup && !$repair_hold} {
   exit
 }
 
-# Open an incremental global route
+# Repair in rounds
+# The repair times its new wires from estimates, so an end can come out of
+# the extraction under its margin. A further round repairs it on the
+# extracted wires, up to ECO_ROUNDS rounds.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set block [ord::get_db_block]
-set cells_before [cell_records $block]
-set pins_before [net_pins $block]
-global_route -start_incremental
-
-# Repair setup, then hold
+set cells_start [cell_records $block]
 set repair_args [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : {}}]
-if {$repair_setup} {
-  repair_timing -setup -setup_margin $setup_margin -verbose {*}$repair_args
-}
-if {$repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin -verbose {*}$repair_args
-}
+set current $before
+set rounds 0
+set all_rerouted [dict create]
+set markers 0
+set routed 1
+while {$rounds < $::env(ECO_ROUNDS) && [llength [short_scenes $current $setup_margin $hold_margin]]} {
+  incr rounds
+  set repair_setup 0
+  set repair_hold 0
+  foreach {name values} $current {
+    lassign $values setup_wns setup_tns hold_wns hold_tns
+    if {$setup_wns < $setup_margin} {
+      set repair_setup 1
+    }
+    if {$hold_wns < $hold_margin} {
+      set repair_hold 1
+    }
+  }
+  puts "eco: round $rounds, setup repair $repair_setup, hold repair $repair_hold"
 
-# Legalize only new and resized cells
-# Every cell that kept its master and site is locked for the placer and
-# released again afterwards, so the rest of the routed rows stay as they are.
-set locked {}
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {[$instance getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-    continue
+  # Repair setup, then hold
+  set cells_before [cell_records $block]
+  set pins_before [net_pins $block]
+  global_route -start_incremental
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $setup_margin -verbose {*}$repair_args
   }
-  set record [list [[$instance getMaster] getName] {*}[$instance getLocation] [$instance getOrient]]
-  if {$record eq [dict get $cells_before $name]} {
-    $instance setPlacementStatus LOCKED
-    lappend locked $instance
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_margin -verbose {*}$repair_args
+  }
+
+  # Legalize only new and resized cells
+  # Every cell that kept its master and site is locked for the placer and
+  # released again afterwards, so the rest of the routed rows stay as they are.
+  set locked {}
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {[$instance getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+      continue
+    }
+    set record [list [[$instance getMaster] getName] {*}[$instance getLocation] [$instance getOrient]]
+    if {$record eq [dict get $cells_before $name]} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  }
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Find the nets to route again
+  # A net is routed again when its pins changed, or when one of its cells is
+  # new, resized or moved.
+  set changed_cells [dict create]
+  set cells_after [cell_records $block]
+  foreach {name record} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $record} {
+      dict set changed_cells $name 1
+    }
+  }
+  set pins_after [net_pins $block]
+  set rerouted {}
+  foreach {name pins} $pins_after {
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    if {!$touched} {
+      foreach pin $pins {
+        if {[dict exists $changed_cells [lindex $pin 0]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      lappend rerouted $name
+      dict set all_rerouted $name 1
+    }
+  }
+
+  # Destroy the old wires of those nets
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: round $rounds, [dict size $changed_cells] cells changed, [llength $rerouted] nets to route"
+
+  # Route the changed nets
+  global_route -end_incremental
+  set route_args {}
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1 {*}$route_args
+
+  # Count the router's markers
+  set markers 0
+  if {[file exists $out_dir/eco_route_drc.rpt]} {
+    set drc [open $out_dir/eco_route_drc.rpt]
+    while {[gets $drc line] >= 0} {
+      if {[regexp {^\s*violation type:} $line]} {
+        incr markers
+      }
+    }
+    close $drc
+  }
+  set routed [design_is_routed]
+  if {$markers > 0 || !$routed} {
+    break
+  }
+
+  # Time the repaired layout
+  read_routed_parasitics $out_dir/post_eco.spef
+  set current [scene_slacks]
+  foreach {name values} $current {
+    lassign $values setup_wns setup_tns hold_wns hold_tns
+    puts [format "eco: round %d %-16s setup %7.1f ps  hold %7.1f ps" $rounds $name $setup_wns $hold_wns]
   }
 }
-if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-}
-detailed_placement
-foreach instance $locked {
-  $instance setPlacementStatus PLACED
-}
-check_placement -verbose
+set after $current
+set short [short_scenes $after $setup_margin $hold_margin]
 
 # Sort the changes
 set added {}
 set resized {}
 set moved {}
 set removed {}
+set cells_before $cells_start
 set cells_after [cell_records $block]
 foreach {name record} $cells_after {
   if {![dict exists $cells_before $name]} {
@@ -188,79 +263,12 @@ foreach name [dict keys $cells_before] {
     lappend removed $name
   }
 }
-
-# Find the nets to route again
-# A net is routed again when its pins changed, or when one of its cells is
-# new, resized or moved.
-set changed_cells [dict create]
-foreach name [concat $added $resized $moved] {
-  dict set changed_cells $name 1
-}
-set pins_after [net_pins $block]
-set rerouted {}
-foreach {name pins} $pins_after {
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-  if {!$touched} {
-    foreach pin $pins {
-      if {[dict exists $changed_cells [lindex $pin 0]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    lappend rerouted $name
-  }
-}
-
-# Destroy the old wires of those nets
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set rerouted [lsort [dict keys $all_rerouted]]
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
-  [llength $removed] removed, [llength $rerouted] nets to route"
-
-# Route the changed nets
-global_route -end_incremental
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1 {*}$route_args
-
-# Count the router's markers
-set markers 0
-if {[file exists $out_dir/eco_route_drc.rpt]} {
-  set drc [open $out_dir/eco_route_drc.rpt]
-  while {[gets $drc line] >= 0} {
-    if {[regexp {^\s*violation type:} $line]} {
-      incr markers
-    }
-  }
-  close $drc
-}
-set routed [design_is_routed]
-
-# Time the repaired layout
-annotate_extracted $out_dir/post_eco.spef
-set after [scene_slacks]
-
-# Find the scenes still short of a margin
-# The repair times new wires from estimates, so an end can come out of the
-# extraction a little under its margin. It is reported, not repaired again.
-set short {}
-foreach {name values} $after {
-  lassign $values setup_wns setup_tns hold_wns hold_tns
-  if {$setup_wns < $setup_margin || $hold_wns < $hold_margin} {
-    lappend short $name
-  }
-}
+  [llength $removed] removed, [llength $rerouted] nets routed again in $rounds rounds"
 
 # Write the report
-puts $report [format "status: repaired (setup repair %s, hold repair %s)" \
-  [expr {$repair_setup ? "run" : "not needed"}] [expr {$repair_hold ? "run" : "not needed"}]]
+puts $report [format "status: repaired in %d rounds" $rounds]
 puts $report "short of a margin after the repair: [expr {[llength $short] ? [join $short {, }] : {none}}]"
 puts $report "router markers: $markers"
 puts $report "all nets routed: [expr {$routed ? "yes" : "no"}]"
@@ -302,6 +310,6 @@ if {$markers > 0 || !$routed} {
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 foreach {name values} $after {
   lassign $values setup_wns setup_tns hold_wns hold_tns
-  puts [format "eco: after  %-10s setup %7.1f ps  hold %7.1f ps" $name $setup_wns $hold_wns]
+  puts [format "eco: after  %-16s setup %7.1f ps  hold %7.1f ps" $name $setup_wns $hold_wns]
 }
 puts "eco: wrote $::env(ECO_OUTPUT), see $out_dir/eco.rpt"

@@ -2,14 +2,8 @@
 
 source $::env(FLOW_DIR)/stage_timing.tcl
 
-# Annotate each corner from the extracted SPEF
-# One plain read_spef leaves the fast corner with the slow corner's values.
-set spef $::env(RESULTS_DIR)/6_final.spef
-if {[file exists $spef]} {
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
-  }
-} else {
-  puts "final_report: no SPEF, so timing is from the global routes"
-}
+# Annotate each corner with the sign-off extraction
+# The SPEF is kept for the layout reports and the views.
+source $::env(FLOW_DIR)/routed_timing.tcl
+read_routed_parasitics $::env(FINAL_OUT)/trisoup_recon.spef
 write_stage_timing $::env(FINAL_OUT)

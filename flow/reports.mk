@@ -16,7 +16,7 @@ bank_libs = $$(MAKEFLAGS= make -s --no-print-directory -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ORFS_HOME) print-$(1)_LIB_FILES | sed 's/^[^:]*: //')
 
 bank_session = BANK_CORNER=$(1) BANK_LIBS="$(call bank_libs,$(2))" \
-  BANK_ODB=$(RESULTS)/6_final.odb BANK_SPEF=$(RESULTS)/6_final.spef \
+  BANK_ODB=$(RESULTS)/6_final.odb BANK_SPEF=$(FINAL_DIR)/trisoup_recon.spef \
   BANK_TSV=$(REPORTS_DIR)/bank_table_$(1).tsv FUNC_SDC=$(FUNC_SDC) SCAN_EN_FREE=0 \
   $(LAYOUT_SHELL) $(PROJECT_DIR)/flow/bank_table.tcl > $(REPORTS_DIR)/bank_table_$(1).log 2>&1
 
@@ -44,7 +44,7 @@ bank-table: $(BANK_TABLES)
 # held as in sign-off. The pin groups come from the final DEF.
 .PHONY: port-report
 PORT_THREADS = 2
-PORT_SPEF = $(RESULTS)/6_final.spef
+PORT_SPEF = $(FINAL_DIR)/trisoup_recon.spef
 PORT_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS_DIR)/port_$(corner)_$(mode).txt))
 PORT_REPORTS = $(REPORTS_DIR)/port_pins.txt $(PORT_SESSIONS)
 
@@ -115,3 +115,21 @@ power-table:
 	@mkdir -p $(REPORTS_DIR)
 	python3 $(PROJECT_DIR)/flow/power_table.py $(BUILD)/signoff/trisoup_recon > $(REPORTS_DIR)/power_table.rst
 	@echo "power_table: wrote $(REPORTS_DIR)/power_table.rst"
+
+# Flow against sign-off
+# Times the worst paths of the last sign-off run in the post-route ECO's own
+# session, on the final layout, and compares them term by term.
+.PHONY: correlate
+CORRELATE_DIR = $(REPORTS_DIR)/correlate
+CORRELATE_SPEF ?= $(FINAL_DIR)/trisoup_recon.spef
+CORRELATE_SIGNOFF ?= $(BUILD)/signoff/trisoup_recon
+
+correlate:
+	@rm -rf $(CORRELATE_DIR)
+	@mkdir -p $(CORRELATE_DIR)
+	python3 $(PROJECT_DIR)/flow/correlate.py paths --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATE_DIR)/paths.tsv
+	$(ORFS) CORRELATE_OUT=$(CORRELATE_DIR) CORRELATE_PATHS=$(CORRELATE_DIR)/paths.tsv CORRELATE_SPEF=$(CORRELATE_SPEF) \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/correlate.tcl RUN_LOG_NAME_STEM=correlate run > $(CORRELATE_DIR)/session.log 2>&1 \
+	  || (tail -20 $(CORRELATE_DIR)/session.log; exit 1)
+	python3 $(PROJECT_DIR)/flow/correlate.py compare --signoff $(CORRELATE_SIGNOFF) --paths $(CORRELATE_DIR)/paths.tsv \
+	  --work $(CORRELATE_DIR) --out $(REPORTS_DIR)/correlate.rst

@@ -82,11 +82,12 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_lvs.v &: $(VIEWS_INPUT
 	mv $(VIEWS_DIR)/$(DESIGN_NAME).v.tmp $(VIEWS_DIR)/$(DESIGN_NAME).v
 	mv $(VIEWS_DIR)/$(DESIGN_NAME)_lvs.v.tmp $(VIEWS_DIR)/$(DESIGN_NAME)_lvs.v
 
-# Extract the parasitics
-# The platform has one set of extraction rules, so one SPEF serves both
-# corners.
+# Copy the parasitics
+# The final stage extracts them as sign-off does. The platform has one set of
+# extraction rules, so one SPEF serves both corners.
 $(VIEWS_DIR)/$(DESIGN_NAME).spef: $(VIEWS_INPUTS)
-	$(call run_view,spef,VIEW_OUT=$@.tmp RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,spef)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/trisoup_recon.spef $@.tmp
 	mv $@.tmp $@
 
 # Copy the signed-off constraints

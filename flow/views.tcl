@@ -58,12 +58,6 @@ switch $view {
     write_verilog -include_pwr_gnd $::env(VIEW_LVS_OUT)
   }
 
-  spef {
-    read_db $::env(VIEW_ODB)
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out
-  }
-
   lib {
     # Load one corner only
     # With both corners loaded, the fast model took some of the slow corner's
