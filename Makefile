@@ -93,7 +93,7 @@ place: $(STAMPS)/place.done
 
 # Clock tree
 CTS_DIR := $(BUILD)/cts
-CTS_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,cts.tcl post_cts.tcl stage_timing.tcl) \
+CTS_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,cts.tcl post_cts.tcl balance_gates.tcl stage_timing.tcl) \
   $(PROJECT_DIR)/constraints/trisoup_recon_shift.sdc
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE

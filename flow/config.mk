@@ -78,6 +78,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
                   $(LAYOUT_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Macro clock gates join the tree net, within this reach in um, that brings
+# their pins to the register mean, with 0.1 ps a um charged for the new
+# wire. They move one at a time in each pass, and only for a gain of the
+# step, in ps.
+export CTS_GATE_REACH = 80
+export CTS_GATE_WIRE_DELAY = 0.1
+export CTS_GATE_PASSES = 3
+export CTS_GATE_STEP = 2
 export HOLD_SLACK_MARGIN = 5
 export SHIFT_HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -98,8 +98,10 @@ proc join_net {leaf} {
 # gate is placed at the macro's clock pin. A macro pin hung straight on a
 # register leaf loaded that leaf with up to four macros and 40 um of wire,
 # which made the macros 120 ps late. The gate of a bank stands where its pin
-# channel opens, up to 45 um from the pin, so it takes the ICGx4 drive.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+# channel opens, up to 45 um from the pin, so it takes the ICGx4 drive. It is
+# taken in LVT, as the tree's buffers are, so that its delay scales as theirs
+# between the corners.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 
 # Keep the gates out of the pin columns
 # With each gate in the first site column beside its macro's pins, global
@@ -109,7 +111,7 @@ set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set gate_offset [expr {round(4.32 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set joined 0
 foreach entry $::macro_clock_gates {
-  lassign $entry gate_name instance_name pin_name
+  lassign $entry gate_name instance_name pin_names
   set gate [$block findInst $gate_name]
   set instance [$block findInst $instance_name]
   set cell [get_cells [string map {\\ \\\\ [ \\[ ] \\]} $instance_name]]
@@ -130,7 +132,7 @@ foreach entry $::macro_clock_gates {
   if {[llength $candidates] == 0} {
     set candidates [dict keys $leaf_nets]
   }
-  set macro_pin [$instance findITerm $pin_name]
+  set macro_pin [$instance findITerm [lindex $pin_names 0]]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set leaf [lindex [nearest_leaf [lsort -unique $candidates] $pin_x $pin_y] 0]
   set parent_net [join_net $leaf]
@@ -146,7 +148,7 @@ foreach entry $::macro_clock_gates {
   set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -$gate_offset : $gate_offset}]
   $gate setLocation [expr {int($pin_x + $outward)}] [expr {int($pin_y)}]
   $gate setPlacementStatus PLACED
-  puts "post_cts: $gate_name for $instance_name/$pin_name fed from [$parent_net getName]"
+  puts "post_cts: $gate_name for $instance_name/[join $pin_names /] first fed from [$parent_net getName]"
   incr joined
 }
 global_connect
@@ -161,6 +163,14 @@ set_mode func
 source $::env(CTS_SDC_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Balance the macro clock gates
+# Each gate joins the ungated tree net that brings its macro pins to the
+# register mean at both corners. The register gates stay where the tree
+# builder hung them, whose groups it balanced with the free registers.
+source $::env(FLOW_DIR)/balance_gates.tcl
+balance_clock_gates [lmap entry $::macro_clock_gates {$block findInst [lindex $entry 0]}] {slow fast} \
+  $::env(CTS_GATE_REACH) $::env(CTS_GATE_WIRE_DELAY) $::env(CTS_GATE_PASSES) $::env(CTS_GATE_STEP)
 
 # Repair setup and hold at both corners
 repair_timing_helper
