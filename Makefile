@@ -245,6 +245,8 @@ ci:
 	@echo "ci: design, testbench, coverage and mutants"
 	cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
 	  --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	@echo "ci: report scripts on bad inputs"
+	@$(MAKE) --no-print-directory report-tests
 	@echo "ci: layout to the final database"
 	@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory check

@@ -116,6 +116,7 @@ power-table:
 	python3 $(PROJECT_DIR)/flow/power_table.py $(BUILD)/signoff/trisoup_recon > $(REPORTS_DIR)/power_table.rst
 	@echo "power_table: wrote $(REPORTS_DIR)/power_table.rst"
 
+
 # Flow against sign-off
 # Times the worst paths of the last sign-off run in the post-route ECO's own
 # session, on the final layout, and compares them term by term.
@@ -133,3 +134,25 @@ correlate:
 	  || (tail -20 $(CORRELATE_DIR)/session.log; exit 1)
 	python3 $(PROJECT_DIR)/flow/correlate.py compare --signoff $(CORRELATE_SIGNOFF) --paths $(CORRELATE_DIR)/paths.tsv \
 	  --work $(CORRELATE_DIR) --out $(REPORTS_DIR)/correlate.rst
+
+# Setup slack profile
+# Counts the setup endpoints of the functional mode at SS by unit and lists
+# the worst paths, as planning figures for a faster speed grade.
+.PHONY: slack-profile
+SLACK_TSV = $(BUILD)/signoff/trisoup_recon/timing/func/SS/sta.tsv
+
+$(REPORTS_DIR)/slack_profile.rst: $(SLACK_TSV) $(PROJECT_DIR)/flow/slack_profile.py
+	@mkdir -p $(REPORTS_DIR)
+	python3 $(PROJECT_DIR)/flow/slack_profile.py $(SLACK_TSV) --out $@
+
+slack-profile: $(REPORTS_DIR)/slack_profile.rst
+
+# Clock arrival by sink group
+include $(PROJECT_DIR)/flow/clock_table.mk
+
+# Report script tests
+# Each report script must fail on a bad input.
+.PHONY: report-tests
+report-tests:
+	python3 $(PROJECT_DIR)/tests/slack_profile_test.py
+	@$(MAKE) --no-print-directory clock-table-test
