@@ -294,14 +294,17 @@ signoff: $(STAMPS)/final.done
 
 # Release
 # The release runs from a clean checkout: the whole build to GDS with the ECO
-# stage, the own checks, the hand-off views with their check, and the sign-off
-# under its release bars, where nothing may stand open.
+# stage, the equivalence proof of the routed netlist and its rehung-pin check,
+# the own checks, the hand-off views with their check, and the sign-off under
+# its release bars, where nothing may stand open.
 release:
 	@test -z "$$(git -C $(PROJECT_DIR) status --porcelain)" || \
 	  { echo "release: FAIL the checkout has uncommitted changes"; git -C $(PROJECT_DIR) status --short; exit 1; }
 	@echo "release: commit $$(git -C $(PROJECT_DIR) rev-parse --short HEAD)"
 	@$(MAKE) --no-print-directory final
 	@status=0; \
+	  $(MAKE) --no-print-directory equiv || status=1; \
+	  $(MAKE) --no-print-directory equiv-rehung || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views || status=1; \
 	  cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release $(SIGNOFF_ARGS) \
