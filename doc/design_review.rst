@@ -59,8 +59,11 @@ gating plan of release 1.2 against the RTL and the flow added rows P1 to P5.
        power-up value, and with no clock the port handshakes are unknown
        during reset.
      - high
-     - Every clock gate is open while the reset is asserted; the port
-       handshakes are registers reset with the logic behind them.
+     - Every clock gate of the far edge store, the only gates of the plan,
+       is open while the reset is asserted; the port handshakes are
+       registers reset with the logic behind them. The gates added later
+       for power clock no register that has a reset (see the
+       specification, section Resets).
      - Four-state reset simulation; testbench run ``reset_min``.
    * - 6
      - Tiles of one axis of one triangle take 108 cycles instead of 96 at

@@ -497,8 +497,15 @@ assertion as well as release. The logic behind it uses synchronous resets.
 A port therefore closes on the same clock edge at which the logic behind it
 enters reset, and never changes asynchronously to the clock it is timed by.
 While the internal reset is asserted, ``s_axis_tready``, ``m_axis_tvalid``
-and ``apb_pready`` are low, and every clock gate is open so that gated
-registers also see the reset.
+and ``apb_pready`` are low.
+
+The clock gates of the far edge store's entries also open while the
+internal reset is asserted, because their registers were written in reset
+before the gates were added. Every other gate opens on its own enable
+alone, in reset as in operation. None of the registers behind those gates
+has a reset, and each holds the same value in every cycle as it would on
+the free clock, so they need no edge in reset. A macro gate opens in reset
+only for an access, such as the bitmap's erase, which starts in reset.
 
 =============  ==============  =====================================================
 Reset          Minimum length  Effect of this reset alone
