@@ -920,11 +920,13 @@ takes, because the point scan takes the read word only in the cycle after
 same cycle (a read needs the read pointer to differ from the write
 pointer), so its two gates stay.
 
-In the layout, each gate's clock input joins the register tree at the level
-of the leaves that clock the macro's request and return registers, and the
-gate stands at the macro's clock pin (for a bank, at the mouth of its pin
-channel, so the gates are sized to ICGx4). The enable is timed at SS by
-the gate's own setup check, and no multicycle or false path applies to it.
+In the layout, each gate stands at its macro's clock pin (for a bank, at the
+mouth of its pin channel), sized to ICGx4 in LVT, the threshold of the tree's
+buffers. Its clock input joins the ungated net of the register tree that
+brings the macro pins to the registers' mean arrival at SS and FF, with the
+gate's own delay and its wire counted (see `Clock balance`_). The enable is
+timed at SS by the gate's own setup check, and no multicycle or false path
+applies to it.
 
 Register clocks
 ~~~~~~~~~~~~~~~
@@ -1052,3 +1054,48 @@ cycles. The block assembly, vertex sort and triangle setup are not gated in
 this layout: gates on their stages (13.1 mW of flop power at stake) pass
 the locked testbench on the RTL but were not taken through the layout. The hit merge's
 write stage and the ray coefficients also stay on the free clock.
+
+Clock balance
+~~~~~~~~~~~~~
+
+Every port budget counts from the register tree's mean clock arrival, and
+the macros exchange data with registers on that tree, so each gated macro
+pin must arrive at that mean too. The tree builder balances the register
+gates with the free registers, but it never sees the macro gates, which
+are joined to the tree afterwards (see `Macro clocks`_). A gate hung beside
+a register leaf arrives one gate delay late, and a gate hung above a
+register group's own gate arrives early. The clock-tree stage therefore
+measures each macro gate's delay to its pins, at SS and FF, and moves the
+gate, one at a time, to the ungated tree net within 80 um whose arrival
+plus that delay and the new wire comes nearest the mean at both corners.
+Three passes take up each move's miss, and a move that measures worse is
+taken back. The gates are ICGx4 in LVT, as the tree's buffers are, so that
+their delay changes between the corners as the tree's does.
+
+Clock arrival against the register tree's mean, in ps, on the routed
+layouts timed with the sign-off extraction (``make clock-table``). The mean
+was 277.6 ps at SS and 166.3 ps at FF in run 20, and is 269.9 ps and
+161.5 ps in run 23.
+
+==================================  =====  ================  ================  ================  ================
+Sink group                          Pins   Run 20, SS        Run 20, FF        Run 23, SS        Run 23, FF
+==================================  =====  ================  ================  ================  ================
+free registers                      13695  -18.5 to +22.0    -11.8 to +15.8    -11.9 to +12.7    -7.8 to +9.8
+gated registers                     7369   -18.1 to +28.6    -15.6 to +19.3    -13.0 to +23.0    -12.3 to +12.2
+record port registers               28     -18.0 to +12.5    -9.8 to +11.4     -9.1 to +1.8      -2.7 to +2.1
+point port registers                439    -13.7 to +1.3     -9.5 to +2.2      -9.8 to -4.7      -5.2 to -2.5
+edge bank ``clk``                   24     -8.3 to +62.2     -11.6 to +38.4    -9.0 to +11.8     -5.6 to +3.2
+record buffer ``rclk``              4      -56.9 to +47.0    -39.2 to +26.7    -5.5 to -1.6      -4.0 to -0.8
+record buffer ``wclk``              4      -56.4 to +47.7    -38.9 to +27.3    -5.1 to -1.1      -3.0 to -0.4
+triangle buffer ``clk``             2      -5.8 to +24.1     -14.0 to +7.5     -20.6 to -6.1     -10.4 to -2.5
+bitmap ``rclk``                     8      -26.2 to +62.5    -25.9 to +32.7    -20.9 to +14.9    -17.6 to +6.4
+bitmap ``wclk``                     8      -26.1 to +62.4    -25.9 to +32.6    -20.3 to +15.6    -17.0 to +5.8
+==================================  =====  ================  ================  ================  ================
+
+A bitmap bank's ``wclk`` arrives within 0.6 ps of its ``rclk`` at both
+corners, the wire between the two pins of one net. In run 20, with two
+gates side by side on one tree net, it was within 0.5 ps, but no check
+bounded it. A record buffer part's ``wclk`` arrives 0.2 to 1.8 ps after its
+``rclk``. The record buffer writes a word in one cycle and reads it at the
+earliest in the next, so that skew only has to stay well under a clock
+period.
