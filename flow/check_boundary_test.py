@@ -17,26 +17,19 @@ def say(message):
     print(f"check_boundary_test: {message}", flush=True)
 
 
-# Find the record input with the tightest setup arc
-def tightest_setup_pin(library_path, prefix):
+# Find the record inputs with a setup arc
+def setup_pins(library_path, prefix):
     library = parse_liberty(library_path)
     cell = next(node for node in library["groups"] if node["kind"] == "cell")
-    best = None
+    pins = []
     for name, pin in liberty_pins(cell).items():
         if not name.startswith(prefix) or pin["attrs"].get("direction") != "input":
             continue
-        for arc in pin["groups"]:
-            if arc["kind"] != "timing" or arc["attrs"].get("timing_type") != "setup_rising":
-                continue
-            for table in arc["groups"]:
-                rows = table["attrs"].get("values", [])
-                if table["kind"] in ("rise_constraint", "fall_constraint") and len(rows) > 2:
-                    value = float(rows[2].split(",")[2])
-                    if best is None or value > best[1]:
-                        best = (name, value)
-    if best is None:
+        if any(arc["kind"] == "timing" and arc["attrs"].get("timing_type") == "setup_rising" for arc in pin["groups"]):
+            pins.append(name)
+    if not pins:
         raise SystemExit(f"check_boundary_test: FAIL no setup arc on a {prefix}* input in {library_path}")
-    return best
+    return pins
 
 
 # Add a delay to every value of one pin's setup arc
@@ -94,7 +87,7 @@ def main():
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--design", default="trisoup_recon")
-    parser.add_argument("--delta", type=float, default=25.0, help="ps added to the edited arc")
+    parser.add_argument("--delta", type=float, default=25.0, help="ps added to the edited arcs")
     parser.add_argument("check", nargs=argparse.REMAINDER, help="-- and the command of the check, without --model")
     arguments = parser.parse_args()
     check = arguments.check[1:] if arguments.check[:1] == ["--"] else arguments.check
@@ -102,14 +95,20 @@ def main():
         parser.error("give the check's command after --")
     arguments.work.mkdir(parents=True, exist_ok=True)
 
-    # Raise the tightest record input's setup arc at SS
+    # Raise every record input's setup arc at SS
+    # The check compares each group's worst slack, so an error on one arc
+    # shows only where that arc is the group's worst. Every arc of the group
+    # is raised, so that the group's worst moves by the whole delta.
     slow = arguments.views / f"{arguments.design}_func_slow.lib"
-    pin, value = tightest_setup_pin(slow, "s_axis_")
+    pins = setup_pins(slow, "s_axis_")
     edited = arguments.work / f"{arguments.design}_func_slow_edited.lib"
-    count = edit_setup_arc(slow, edited, pin, arguments.delta)
-    say(f"{edited.name}: setup of {pin} ({value:.1f} ps at 10 ps slews) raised by {arguments.delta:g} ps"
-        f" on {count} table lines")
-    passed = expect_failure("one arc edited", check + ["--only", "func_slow", "--model", f"func_slow={edited}"],
+    count = 0
+    source = slow
+    for pin in pins:
+        count += edit_setup_arc(source, edited, pin, arguments.delta)
+        source = edited
+    say(f"{edited.name}: setup of {len(pins)} record inputs raised by {arguments.delta:g} ps on {count} table lines")
+    passed = expect_failure("record setup arcs edited", check + ["--only", "func_slow", "--model", f"func_slow={edited}"],
                             r"^func\s+slow\s+record\s+input_setup")
 
     # Time the slow model at the fast corner

@@ -43,8 +43,8 @@ BOUNDARY_CHECK = python3 $(PROJECT_DIR)/flow/check_boundary.py --design $(DESIGN
   $(addprefix --listed-miss ,$(BOUNDARY_MISSES))
 
 # Show that the comparison fails on bad models
-# One setup arc of the record port raised by 25 ps, and the slow model timed
-# at the fast corner.
+# The record inputs' setup arcs raised by 25 ps, and the slow model timed at
+# the fast corner.
 BOUNDARY_TEST = python3 $(PROJECT_DIR)/flow/check_boundary_test.py --design $(DESIGN_NAME) --views $(VIEWS_DIR) \
   --work $(VIEWS_WORK)/boundary_test -- $(BOUNDARY_CHECK) --work $(VIEWS_WORK)/boundary_test
 
