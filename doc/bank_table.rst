@@ -15,30 +15,30 @@ read data. The farthest bank comes first.
 ====  ==============  =============  ================  ================  ===============  ===============  ===============  ===============  ==============  ==============
 Bank  Position (um)   Distance (um)  Request setup SS  Request setup FF  Request hold SS  Request hold FF  Return setup SS  Return setup FF  Return hold SS  Return hold FF
 ====  ==============  =============  ================  ================  ===============  ===============  ===============  ===============  ==============  ==============
-20    111.96, 1.10    36.07          326.7             494.6             89.8             20.2             387.6            415.7            176.2           177.1
-15    61.52, 1.10     35.61          355.2             498.1             97.0             22.0             385.4            413.6            175.6           178.5
-14    48.84, 1.10     33.51          350.9             504.0             99.8             22.0             387.5            416.0            175.2           177.8
-8     111.96, 111.55  32.87          249.9             448.7             123.9            34.7             373.3            404.0            188.5           188.0
-10    133.00, 111.55  32.76          310.4             486.4             93.0             17.8             383.0            408.4            178.5           183.2
-4     69.88, 111.55   32.13          285.4             471.9             122.8            33.8             375.0            409.4            186.5           183.3
-6     90.92, 111.55   31.92          294.1             483.0             117.7            28.4             379.4            411.2            186.2           183.9
-18    90.92, 1.10     31.58          335.6             497.9             99.4             22.9             383.5            411.6            174.2           177.4
-16    69.88, 1.10     31.47          335.4             499.0             96.2             22.8             381.4            412.2            178.3           179.4
-5     82.56, 111.55   30.87          270.8             469.6             126.2            36.0             374.3            409.0            187.1           183.7
-19    103.60, 1.10    30.69          304.6             475.4             96.4             22.9             390.4            415.1            172.1           176.1
-17    82.56, 1.10     30.51          355.2             507.2             100.4            21.6             383.2            413.5            174.9           176.5
-2     48.84, 111.55   29.92          304.3             475.4             129.6            34.6             374.1            409.4            184.9           180.7
-7     103.60, 111.55  29.84          308.4             487.2             112.3            30.9             386.4            414.4            178.2           179.4
-0     27.80, 111.55   28.95          289.6             478.9             103.8            20.2             384.1            413.1            181.5           182.2
-13    40.48, 1.10     28.46          281.3             470.6             98.8             18.0             402.2            425.8            161.7           171.0
-21    124.64, 1.10    28.46          319.1             491.4             96.9             22.2             407.9            427.8            152.8           168.7
-1     40.48, 111.55   28.29          264.9             472.5             103.8            18.4             368.7            401.3            188.0           185.1
-3     61.52, 111.55   28.14          258.6             469.8             145.0            34.6             359.1            393.5            197.8           193.5
-9     124.64, 111.55  28.04          294.8             472.7             121.9            25.8             373.2            403.9            187.5           187.3
-11    145.68, 111.55  17.94          307.2             479.4             107.2            20.4             383.4            412.2            177.6           179.2
-12    27.80, 1.10     16.19          304.2             484.7             95.8             18.9             387.5            417.8            164.3           169.5
-22    133.00, 1.10    7.05           361.0             507.2             82.6             18.9             404.6            428.7            151.6           161.8
-23    145.68, 1.10    3.58           272.8             460.5             95.4             20.1             407.3            429.8            149.1           160.9
+20    111.96, 1.10    34.35          283.2             479.1             99.2             18.1             380.1            404.3            147.7           168.3
+15    61.52, 1.10     34.06          342.5             498.6             98.6             16.7             403.8            420.2            165.8           175.8
+16    69.88, 1.10     33.02          302.7             488.1             105.7            18.7             401.7            417.3            132.8           159.4
+14    48.84, 1.10     32.84          332.2             492.9             99.6             17.8             399.0            417.5            160.3           173.7
+6     90.92, 111.55   32.22          269.4             468.7             113.4            25.6             396.5            418.9            140.5           159.4
+18    90.92, 1.10     31.80          353.6             502.6             94.6             16.8             406.5            423.0            166.0           175.5
+8     111.96, 111.55  31.74          240.3             454.5             146.3            34.3             391.9            407.9            137.1           164.2
+4     69.88, 111.55   30.97          277.1             473.4             124.1            32.9             402.7            422.2            136.3           157.2
+3     61.52, 111.55   30.64          277.9             475.7             128.1            30.9             406.2            423.5            145.5           163.7
+19    103.60, 1.10    29.98          357.4             512.5             94.7             18.5             402.4            419.5            155.9           169.8
+2     48.84, 111.55   29.58          246.7             461.8             135.1            35.8             416.3            427.3            137.9           161.3
+17    82.56, 1.10     29.47          310.9             489.2             98.5             20.4             407.0            423.2            166.3           175.9
+21    124.64, 1.10    29.37          300.5             485.1             93.5             20.2             408.4            423.9            164.4           174.9
+7     103.60, 111.55  28.86          310.7             490.5             121.7            30.6             409.3            424.5            156.4           169.5
+5     82.56, 111.55   28.84          258.7             465.9             120.9            31.6             421.0            431.8            133.5           156.9
+13    40.48, 1.10     28.61          251.3             464.5             101.1            16.9             398.2            415.6            152.0           170.7
+9     124.64, 111.55  26.87          271.5             470.7             115.7            23.9             401.8            417.6            149.8           168.9
+0     27.80, 111.55   24.32          243.4             456.9             109.5            20.4             404.2            417.0            159.5           175.5
+1     40.48, 111.55   21.20          232.4             450.9             101.4            22.1             411.2            427.0            141.0           160.9
+10    133.00, 111.55  19.93          285.2             476.3             110.9            16.7             400.4            414.8            129.3           157.9
+11    145.68, 111.55  18.05          317.7             486.3             100.8            18.2             397.8            420.7            132.3           151.7
+12    27.80, 1.10     15.67          329.6             495.5             93.3             17.3             393.5            423.5            155.0           163.7
+22    133.00, 1.10    12.73          319.7             495.4             103.4            20.2             382.4            409.1            149.0           166.4
+23    145.68, 1.10    4.34           351.1             506.9             91.2             16.2             393.1            414.8            141.7           162.3
 ====  ==============  =============  ================  ================  ===============  ===============  ===============  ===============  ==============  ==============
 
-Result: PASS gather bound, all 24 banks meet one cycle at SS and FF, farthest bank 20 at 36.07 um, request setup 326.7/494.6 ps, hold 89.8/20.2 ps, return setup 387.6/415.7 ps, hold 176.2/177.1 ps (SS/FF)
+Result: PASS gather bound, all 24 banks meet one cycle at SS and FF, farthest bank 20 at 34.35 um, request setup 283.2/479.1 ps, hold 99.2/18.1 ps, return setup 380.1/404.3 ps, hold 147.7/168.3 ps (SS/FF)
