@@ -177,7 +177,8 @@ if {$mode eq "func"} {
     while {1} {
       set cone [get_fanin -to $to -flat -only_cells]
       foreach cell $cone {
-        if {[string match INV* [get_property $cell ref_name]]} {
+        # Count the kit's clock inverters too, which the repairs use on data
+        if {[string match INV* [get_property $cell ref_name]] || [string match CKINV* [get_property $cell ref_name]]} {
           incr inverters
         }
       }
