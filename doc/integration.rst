@@ -15,7 +15,7 @@ trisoup_recon. The design, its clocking and its power grid are described in
 the specification (Trisoup reconstructor ``trisoup_recon``).
 
 Figures that depend on the layout are given in tables, each with the run
-that produced it. Run 20 is the layout of commit 0ff578c, which
+that produced it. Run 23 is the layout of commit 1f56961, which
 ``make signoff SIGNOFF_ARGS=--record`` built and signed off, and
 ``make port-report`` measures its pins, clock arrivals, port slacks and scan
 chains.
@@ -115,7 +115,7 @@ east on the south edge. The groups follow each other in the order of the
 table. The function of each port is given in the document Interface of
 trisoup_recon, section Ports.
 
-Run 20 layout (make port-report), pins read from the final DEF, with
+Run 23 layout (make port-report), pins read from the final DEF, with
 positions at pin centres:
 
 ======  ===============================================  =====  ====================  ==========
@@ -161,40 +161,46 @@ delay below. A neighbour clocked later than that mean loses the difference
 from its share of the budget, and one clocked earlier loses it from the hold
 margins given in `Hold at the ports`_.
 
-Run 20 layout (make port-report), clock arrival at the register clock pins
-after the clock tree, midway between early and late, from the extracted
-SPEF. Each corner and mode was timed in a session of its own, with the
-functional SDC and, for the rows marked shift, the shift SDC. The rows of a
-port group give the registers that its paths start or end at.
+Run 23 layout (make port-report), clock arrival at the register clock pins
+after the clock tree, midway between early and late, from the SPEF of the
+sign-off extraction. Each corner and mode was timed in a session of its
+own, with the functional SDC and, for the rows marked shift, the shift SDC.
+The rows of a port group give the registers that its paths start or end
+at.
 
 =============================  ======================  ======================
 Registers                      SS, mean (min to max)   FF, mean (min to max)
 =============================  ======================  ======================
-every ``clk`` register         275.3 (258.3 to 302.2)  163.9 (149.4 to 181.9)
-every ``apb_pclk`` register    103.5 (96.5 to 107.1)   60.9 (54.3 to 66.8)
-record inputs, registers       275.1 (258.7 to 287.0)  168.1 (155.2 to 173.7)
-record inputs, buffer macros   252.4 (217.5 to 321.3)  148.8 (124.0 to 189.8)
-``s_axis_tready``              265.5                   156.3
-point outputs                  266.0 (263.3 to 275.9)  158.2 (156.0 to 166.2)
-``m_axis_tready``              273.7 (272.1 to 276.1)  164.0 (162.4 to 166.4)
-``scan_in`` (shift)            271.5 (259.2 to 294.3)  162.0 (154.5 to 177.0)
-``scan_out`` (shift)           279.5 (265.3 to 291.7)  167.3 (154.9 to 175.7)
-APB inputs                     103.2 (96.7 to 104.5)   60.5 (54.3 to 61.9)
-APB outputs                    102.4 (96.7 to 103.0)   59.7 (54.3 to 60.4)
-APB inputs (shift)             259.4 (252.9 to 260.7)  154.6 (148.4 to 156.0)
-APB outputs (shift)            258.6 (252.9 to 259.2)  153.8 (148.4 to 154.5)
+every ``clk`` register         269.9 (256.9 to 292.9)  161.5 (149.2 to 173.7)
+every ``apb_pclk`` register    110.8 (109.4 to 111.7)  65.5 (64.1 to 66.8)
+record inputs, registers       263.1 (260.8 to 271.7)  160.8 (158.8 to 163.7)
+record inputs, buffer macros   267.3 (264.8 to 268.8)  159.4 (158.5 to 161.1)
+``s_axis_tready``              264.4                   158.8
+point outputs                  263.4 (260.1 to 265.2)  157.8 (156.3 to 159.0)
+``m_axis_tready``              260.8 (260.4 to 261.0)  157.4 (156.9 to 157.6)
+``scan_in`` (shift)            265.4 (257.8 to 273.0)  159.4 (155.4 to 162.9)
+``scan_out`` (shift)           272.8 (264.0 to 283.4)  164.2 (155.3 to 169.0)
+APB inputs                     110.7 (109.4 to 111.6)  65.4 (64.1 to 66.3)
+APB outputs                    111.1 (110.6 to 111.6)  65.8 (65.3 to 66.3)
+APB inputs (shift)             257.6 (256.3 to 258.4)  155.2 (154.0 to 156.1)
+APB outputs (shift)            257.9 (257.5 to 258.4)  155.6 (155.1 to 156.1)
 =============================  ======================  ======================
 
 All times are in ps from the edge at the pin. Every macro clock pin and 76
 register groups are clocked through clock gates (see the specification,
-section Clock gating), and the rows include the gated registers. The record
-buffer's gated write clock pins (``wclk`` of the four register files)
-arrive from 58 ps before to 46 ps after the mean at SS (run 20), and the
-record data into the macros has the least hold margin of the port at FF.
-The rows for every ``clk`` and ``apb_pclk`` register leave out the macros,
-whose clock pins are given with their port group. In shift the control
-domain is clocked from ``clk`` through its clock mux, so its registers
-arrive with the ``clk`` tree.
+section Clock gating), and the rows include the gated registers. Each macro
+clock gate joins the tree where its macro's pins arrive at the mean of the
+``clk`` registers at SS and FF (see the specification, section Clock
+balance). In run 23 every group of macro clock pins arrives within -20.9 to
++15.6 ps of that mean at SS and within -17.6 to +6.4 ps at FF. The
+``rclk`` and ``wclk`` pins of the record buffer's four register files
+arrive between 5.5 and 0.4 ps before the mean at both corners, and the
+``wclk`` pins are the row of the buffer macros above. The record data into
+the macros still has the least hold margin of the port at FF (see
+`Hold at the ports`_). The rows for every ``clk`` and ``apb_pclk``
+register leave out the macros, whose clock pins are given with their port
+group. In shift the control domain is clocked from ``clk`` through its
+clock mux, so its registers arrive with the ``clk`` tree.
 
 Budgets
 -------
@@ -234,27 +240,28 @@ The block was also timed with these conditions, which the chip must keep:
 Margins at the ports
 --------------------
 
-Run 20 layout (make port-report), worst slack of each port group with the
-budgets above, from the extracted SPEF at each corner. The scan ports are
-given in shift, the rest in func.
+Run 23 layout (make port-report), worst slack of each port group with the
+budgets above, from the SPEF of the sign-off extraction at each corner. The
+scan ports are given in shift, the rest in func.
 
 =====================  ==========  ==========  ==========  ==========
 Ports                  Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-record inputs          7.0         55.8        195.4       11.2
-``s_axis_tready``      123.1       163.1       260.8       86.3
-point outputs          10.3        55.6        162.8       27.7
-``m_axis_tready``      46.1        68.0        189.6       22.8
-APB inputs             4408.4      48.4        4827.5      16.2
-APB outputs            4977.5      113.8       5098.1      48.9
-``scan_in``            7695.4      41.5        7837.4      12.4
-``scan_out``           7651.8      111.7       7805.8      47.0
+record inputs          5.7         66.4        188.0       11.8
+``s_axis_tready``      200.9       107.2       295.8       55.4
+point outputs          64.5        54.7        173.7       25.2
+``m_axis_tready``      27.8        97.9        180.1       38.0
+APB inputs             4463.1      52.0        4829.2      20.9
+APB outputs            4994.6      103.6       5099.1      44.5
+``scan_in``            7683.3      58.0        7835.2      16.1
+``scan_out``           7666.9      82.5        7811.4      35.7
 =====================  ==========  ==========  ==========  ==========
 
 Slacks are in ps. The record inputs have the least setup margin at SS, at
-the record buffer's register ``accepted_by[0]``, and the point outputs come
-next, at ``m_axis_tlast``. Do not add delay on the decoder's side beyond its
-280 ps, or in the channel beyond the writer's 355 ps.
+the write data of the record buffer's macros (``wdata_in`` of part 3), and
+``m_axis_tready`` comes next, at the point scan's register
+``m_axis_tvalid``. Do not add delay on the decoder's side beyond its 280 ps,
+or in the channel beyond the writer's 355 ps.
 
 Hold at the ports
 -----------------
@@ -263,32 +270,39 @@ Every input was timed for hold with a minimum input delay of 0, counted from
 the block's mean clock arrival. A signal at an input must therefore not
 change before the block's registers are clocked. This holds for a neighbour
 register whose clock is balanced to the block's mean arrival, and the hold
-slacks above give what is left at FF. In run 20 the least is 11.2 ps on
-the record data into the write data of the record buffer's macros, and
-12.4 ps on the scan inputs.
+slacks above give what is left at FF. In run 23 the least is 11.8 ps on
+the record data into the write data of the record buffer's macros (part 0),
+and 16.1 ps on the scan inputs.
 
-The record port's hold at FF relies on the decoder. Its clock-to-output and
-its drive must be at least those of the stated driver
-(``BUFx2_ASAP7_75t_R``), with which the block was signed off. The sessions
-that write the timing models drive the inputs ideally, because a driving
-cell there would be folded into every arc of the model. At FF those sessions
-read a hold slack of -5.6 ps (func) and -6.7 ps (shift) on ``s_axis_tdata``
-into the write data of ``u_record_buffer.g_part[3]`` (run 20), and a chip
-session that drives the models' inputs ideally will read the same.
+The record port meets hold at FF with an ideal driver as well. The
+sessions that write the timing models drive the inputs ideally, because a
+driving cell there would be folded into every arc of the model, and the
+layout's hold repair was run with these constraints at FF too, with a
+margin of 10 ps. At FF those sessions read a hold slack of +10.6 ps (func)
+and +12.3 ps (shift) over every path of the block in run 23, and a chip
+session that drives the models' inputs ideally will read the same. In
+run 20 they read -5.6 ps and -6.7 ps on ``s_axis_tdata`` into the write
+data of ``u_record_buffer.g_part[3]``. The record port's hold therefore no
+longer depends on the decoder's drive. The SDC still states
+``BUFx2_ASAP7_75t_R`` as the input driver, because the block was signed off
+with it.
 
 The scan inputs need care in the chip, because they are driven from the
 tester or a test controller and not from a balanced neighbour. In shift, the
 data at ``scan_in`` must arrive no earlier than the block's mean clock
-arrival of the same edge (164 ps after the ``clk`` pin at FF, run 20), so
-add hold delay on the chip's side where its scan path is shorter than its
-clock path to the block. Even with ideal inputs, the shift model's own
-session at FF meets hold on every scan input in run 20 (worst
-``scan_in[14]``, +4.0 ps, against -9.3 ps in release 1.1).
+arrival of the same edge (161.5 ps after the ``clk`` pin at FF, run 23),
+so add hold delay on the chip's side where its scan path is shorter than
+its clock path to the block. With the stated driver the least hold slack on
+the scan inputs is 16.1 ps at FF, into the scan input of
+``u_apb_regs.prdata[23]`` (run 23). With ideal inputs, the shift model's
+own session at FF reads at least +12.3 ps on every path in run 23, so every
+scan input meets hold there as well (run 20: worst ``scan_in[14]``,
++4.0 ps).
 
 Every output was timed with a minimum output delay of 0. An output changes
 roughly the hold slack above plus the 8 ps hold uncertainty after the
-block's mean clock arrival, or later (about 36 ps at FF on the point port
-in run 20). The chip's receiving register must meet its own hold with that.
+block's mean clock arrival, or later (about 33 ps at FF on the point port
+in run 23). The chip's receiving register must meet its own hold with that.
 
 Exceptions outside the Liberty models
 -------------------------------------
@@ -304,11 +318,11 @@ Constraint in the block's SDC            What you must do at the chip
 and ``scan_en`` (0 in func, 1 in shift)  ``test_mode`` and ``scan_en`` at 0, and the shift
                                          models with both at 1. Neither pin has a timing
                                          arc in any model.
-``set_max_delay 2000 -from scan_in*``    In func, the chain whose first flop is in the
-``-to [get_clocks apb_pclk]``            control domain (``scan_in[10]`` in run 20) has
-                                         a setup arc against ``apb_pclk``. Declare the
-                                         scan inputs false paths in func, or give them the
-                                         same 2 ns bound.
+``set_max_delay 2000 -from scan_in*``    In func, the chains whose first flop is in the
+``-to [get_clocks apb_pclk]``            control domain (``scan_in[9]`` and ``[10]`` in
+                                         run 23) have setup arcs against ``apb_pclk``.
+                                         Declare the scan inputs false paths in func, or
+                                         give them the same 2 ns bound.
 ``set_max_delay 709`` and                Both resets are asynchronous and are synchronized
 ``set_false_path -hold`` from ``rst_n``  inside the block. The models show setup arcs
 and ``apb_presetn``                      against ``clk`` and ``apb_pclk``. Declare both
@@ -320,9 +334,9 @@ and ``set_false_path -hold`` between     inside the block. Declare the two clock
 =======================================  ===================================================
 
 The block has no multicycle paths. ``scan_en`` has no timed path in either
-mode, because each mode holds it constant. In run 20 (make port-report, with
-the case on ``scan_en`` lifted) it reaches its farthest scan flop 2.18 ns
-(SS) and 1.07 ns (FF) after it changes at the pin. Switch it only while
+mode, because each mode holds it constant. In run 23 (make port-report, with
+the case on ``scan_en`` lifted) it reaches its farthest scan flop 1.28 ns
+(SS) and 0.62 ns (FF) after it changes at the pin. Switch it only while
 ``clk`` is stopped or at least one shift cycle (10 ns) ahead of the first
 edge that uses it.
 
@@ -386,11 +400,13 @@ data inverts at every stage, and a chain of odd length returns the shifted
 stream inverted. No chain ends on a synchronizer stage or in the control
 domain.
 
-Run 20 layout (make port-report). Each chain was followed in the routed
-netlist from its ``scan_out`` back to its ``scan_in``, and it inverts where
-the count of its flops and inverters is odd. The last column gives the
-domain of the chain's first flop in func. The scan pins are on M5 on the
-south edge, at the positions of the final DEF.
+Run 23 layout. Each chain was followed in the routed netlist from its
+``scan_out`` back to its ``scan_in`` (make port-report), and a stream was
+shifted through every chain of the routed netlist in simulation, which
+measured each chain's length and inversion. A chain inverts where the count
+of its flops and inverters is odd. The last column gives the domain of the
+chain's first flop in func. The scan pins are on M5 on the south edge, at
+the positions of the final DEF.
 
 =====  ========  =========  ====================  ====================  =========
 Chain  Flops     Inverts    ``scan_in`` x (um)    ``scan_out`` x (um)   First flop
@@ -404,7 +420,7 @@ Chain  Flops     Inverts    ``scan_in`` x (um)    ``scan_out`` x (um)   First fl
 6      1,330     no         246.108               252.252               clk
 7      1,331     yes        246.492               252.636               clk
 8      1,331     yes        246.876               253.020               clk
-9      1,330     no         247.260               253.404               clk
+9      1,330     no         247.260               253.404               control
 10     1,331     yes        247.644               253.788               control
 11     1,331     yes        248.028               254.172               clk
 12     1,330     no         248.412               254.556               clk
@@ -413,7 +429,7 @@ Chain  Flops     Inverts    ``scan_in`` x (um)    ``scan_out`` x (um)   First fl
 15     1,331     yes        249.564               255.708               clk
 =====  ========  =========  ====================  ====================  =========
 
-A shift through every chain takes 1,331 cycles. In run 20 the 16 chains
+A shift through every chain takes 1,331 cycles. In run 23 the 16 chains
 hold all 21,291 flops. With four copies the chip has 64 such chains, unless
 it joins them.
 
@@ -452,23 +468,23 @@ which have no strap 6.4 um further west). The analysis fed each pad at five poin
 those straps. That gives 28 ``VDD`` and 27 ``VSS`` bumps, with 405 feed
 points on each rail.
 
-Run 20 layout, drop analysis of the sign-off run (power of the workload run
+Run 23 layout, drop analysis of the sign-off run (power of the workload run
 at TT, 0.7 V):
 
 ================================  ==============================================
 Figure                            Value
 ================================  ==============================================
-power, logic                      41.7 mW
-power, macros as sign-off counts  59.8 mW (the kit Liberty's power, 9.0 mW, plus
+power, logic                      41.9 mW
+power, macros as sign-off counts  61.8 mW (the kit Liberty's power, 11.0 mW, plus
                                   the limits' figure at one read per cycle)
 power, macros as estimated by     50.8 mW
 the specification
-power analysed                    101.4 mW, the larger total
-current per rail                  145 mA
-current per feed point, average   0.36 mA
-current per bump, average         5.2 mA ``VDD``, 5.4 mA ``VSS``
-static drop, ``VDD``              0.32% (2.25 mV)
-static drop, ``VSS``              0.32% (2.22 mV)
+power analysed                    103.7 mW, the larger total
+current per rail                  148 mA
+current per feed point, average   0.37 mA
+current per bump, average         5.3 mA ``VDD``, 5.5 mA ``VSS``
+static drop, ``VDD``              0.59% (4.10 mV)
+static drop, ``VSS``              0.49% (3.40 mV)
 limit                             2% per rail
 ================================  ==============================================
 
@@ -486,7 +502,7 @@ workload whose data activity at each instance is at most that of the
 workload run, because with every gate open each instance draws what it drew
 in run 15, plus the gates' own power (see the specification, section Clock
 gating). It does not bound a workload with more data switching than the
-workload run, which neither run 15 nor run 20 analysed.
+workload run, which neither run 15 nor run 23 analysed.
 
 Routing over the block
 ----------------------

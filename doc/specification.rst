@@ -819,25 +819,26 @@ the macros have typical views only.
 Clock gating
 ------------
 
-With the gates of this section, run 20 reads 101.44 mW on run ``workload``
-at TT against 300.3 mW in release 1.1, and a static drop of 0.32% (2.25 mV)
+With the gates of this section, run 23 reads 103.72 mW on run ``workload``
+at TT against 300.3 mW in release 1.1, and a static drop of 0.59% (4.10 mV)
 against 1.44%:
 
 =================================  ==========================  ==========
-Group (``make power-table``)       Release 1.1 (run 15)        Run 20
+Group (``make power-table``)       Release 1.1 (run 15)        Run 23
 =================================  ==========================  ==========
-macros, as sign-off counts them    245.5 mW                    59.8 mW
+macros, as sign-off counts them    245.5 mW                    61.8 mW
 flops                              33.6 mW                     25.2 mW
 clock tree and clock gates         15.4 mW                     11.2 mW
-other cells                        5.9 mW                      5.4 mW
-total                              300.3 mW                    101.4 mW
+other cells                        5.9 mW                      5.6 mW
+total                              300.3 mW                    103.7 mW
 =================================  ==========================  ==========
 
-Of the macros' 59.8 mW, 50.8 mW is the limits' fixed figure at one read per
-cycle, and leakage (5.0 mW) is spread over the rows. Release 1.1's drop
-bounds that of any workload with no more data activity at each instance,
-because with every gate open each instance draws what it drew then, plus
-the gates' 0.21 mW.
+Of the macros' 61.8 mW, 50.8 mW is the limits' fixed figure at one read per
+cycle, and leakage (5.0 mW) is spread over the rows. The bitmap's shared
+gate (see `Macro clocks`_) costs 2.06 mW of it against separate read and
+write gates (101.44 mW in run 20). Release 1.1's drop bounds that of any
+workload with no more data activity at each instance, because with every
+gate open each instance draws what it drew then, plus the gates' 0.22 mW.
 
 In release 1.1 the clocks of the macros ran in every cycle, and the kit's
 views charge 1.345 pJ on each edge of a macro clock pin whatever its enables

@@ -311,3 +311,23 @@ own beside this table.
      - 0
      - 0
      - 77,873
+   * - 22
+     - run 20's layout, the flow's timing against sign-off's
+     - 309.42 x 154.71
+     - comparison of 160 paths
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 23
+     - one bitmap gate, balanced macro gates, sign-off
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS
+     - +6.7
+     - 0
+     - 11.9 (fast)
+     - 0
+     - 0
+     - 78,210
