@@ -141,9 +141,28 @@ The record buffer's 14 endpoints under 25 ps are the record data into the
 write data of part 3. The ten worst distinct paths of every unit are in the
 record Run 23: setup slack profile by unit.
 
+Flow against sign-off
+=====================
+
+``make correlate`` on this layout and its sign-off run (flow minus
+sign-off, ps)::
+
+   mode   corner check  max |diff|  optimistic
+   func   SS     setup     1.1        1.1
+   func   SS     hold      0.1        0.0
+   func   FF     setup    20.1        0.7
+   func   FF     hold      0.6        0.6
+   shift  SS     setup     0.9        0.9
+   shift  SS     hold      0.1        0.0
+   shift  FF     setup     0.6        0.4
+   shift  FF     hold      0.1        0.1
+
+The 20.1 ps is the point outputs' setup at FF (``m_axis_tkeep[13]``), which
+the flow reads worse. Every other path agrees within 1.1 ps.
+
 Not run, and checks beside the sign-off
 ========================================
 
 The register gates were not moved, and no layout was tried with them in the
 balance. The triangle buffers' pins arrive 6 to 21 ps early at SS, the
-least balanced group. ``make correlate`` was not repeated on this layout.
+least balanced group.
