@@ -331,3 +331,13 @@ own beside this table.
      - 0
      - 0
      - 78,210
+   * - 24
+     - release 1.2.1 (commit 2b4bf05), make release
+     - 309.42 x 154.71
+     - GDS, SIGNOFF PASS under the release bars
+     - +6.7
+     - 0
+     - 11.9 (fast)
+     - 0
+     - 0
+     - 78,210
