@@ -9,7 +9,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/config.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route eco final check check-flow ci equiv model signoff release own-checks views clean FORCE
+.PHONY: all synth floorplan place cts route eco final check check-flow ci equiv model signoff power-1g41 release own-checks views clean FORCE
 all: place
 
 # RTL from design.json, unless RTL_FILES is given
@@ -292,21 +292,38 @@ signoff: $(STAMPS)/final.done
 	    -D build=$(BUILD) --out $(BUILD)/signoff/trisoup_recon || status=1; \
 	  exit $$status
 
+# Power of the 1.41 GHz grade
+# The 1.41 GHz part is the same layout, timed at 709 ps through the
+# functional mode's CLK_PERIOD. Its own configuration runs the workload at
+# that period and judges its power goal.
+SIGNOFF_1G41_CONFIG := signoff/trisoup_recon_1g41.toml
+
+power-1g41: $(STAMPS)/final.done
+	cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_1G41_CONFIG) -j $(SIGNOFF_THREADS) \
+	  -D build=$(BUILD) --only power,goals --out $(BUILD)/signoff/trisoup_recon_1g41
+
 # Release
 # The release runs from a clean checkout: the whole build to GDS with the ECO
 # stage, the equivalence proof of the routed netlist and its rehung-pin check,
 # the own checks, the hand-off views with their check, and the sign-off under
 # its release bars, where nothing may stand open.
+# Start only where the locked folder is found beside the checkout, because
+# the sign-off's lock check is otherwise not applicable and the release
+# would carry no lock comparison.
 release:
 	@test -z "$$(git -C $(PROJECT_DIR) status --porcelain)" || \
 	  { echo "release: FAIL the checkout has uncommitted changes"; git -C $(PROJECT_DIR) status --short; exit 1; }
-	@echo "release: commit $$(git -C $(PROJECT_DIR) rev-parse --short HEAD)"
+	@mkdir -p $(BUILD) && cd $(PROJECT_DIR) && signoff lock > $(BUILD)/release_lock.txt 2>&1; \
+	  tail -1 $(BUILD)/release_lock.txt | grep -q '^LOCK PASS' || \
+	  { echo "release: FAIL the lock was not found or does not match"; cat $(BUILD)/release_lock.txt; exit 1; }
+	@echo "release: commit $$(git -C $(PROJECT_DIR) rev-parse --short HEAD), lock found"
 	@$(MAKE) --no-print-directory final
 	@status=0; \
 	  $(MAKE) --no-print-directory equiv || status=1; \
 	  $(MAKE) --no-print-directory equiv-rehung || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views || status=1; \
+	  $(MAKE) --no-print-directory power-1g41 || status=1; \
 	  cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release $(SIGNOFF_ARGS) \
 	    -D build=$(BUILD) --out $(BUILD)/signoff/trisoup_recon || status=1; \
 	  if [ $$status -eq 0 ]; then echo "release: done"; else echo "release: FAIL"; fi; \
