@@ -7,7 +7,13 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Main clock
-create_clock -name clk -period 709 [get_ports clk]
+# Take the period from CLK_PERIOD where a mode sets it, so that the 1.41 GHz
+# grade is timed and powered on the same layout. The 1.6 GHz grade is the default.
+set clk_period 625
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -81,10 +87,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_p
 # Bound the settings and status handshakes to one clk period each way. Every
 # crossing bit lands on a two-stage synchronizer or a word held stable by the
 # handshake, so only the wire delay matters and hold has no meaning.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Same bound for the settings words and the request going the other way.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # Bound the scan inputs into the control domain by the shift budget instead.
 # They reach only scan inputs of flops, which scan_en deselects in this mode,
@@ -95,8 +101,8 @@ set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*] -to [get_clo
 # Asynchronous resets
 # Bound each reset input to its synchronizer's first stage. The reset is
 # asynchronous to both clocks, so its hold check has no meaning.
-set_max_delay -ignore_clock_latency 709 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # The control reset gets the same bound, which is far inside its own clock.
-set_max_delay -ignore_clock_latency 709 -from [get_ports apb_presetn]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]

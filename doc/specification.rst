@@ -697,10 +697,77 @@ every port          shift  input and output, 2.0 ns of the 10 ns cycle
 Every budget counts from the mean clock arrival at the registers, so the
 clock tree's insertion delay does not reduce it.
 
-Crossings are bounded to one ``clk`` period (709 ps) of wire and logic
+Crossings are bounded to one ``clk`` period (625 ps) of wire and logic
 between the launching register and the first synchronizer stage or the held
 word's capture register. The asynchronous reset pins are bounded to their
 synchronizers in the same way.
+
+Timing at 0.625 ns
+------------------
+
+Release 1.3 closes the same block at 0.625 ns (1.6 GHz) at SS, 0.63 V,
+100 C. The port budgets are absolute, so the record port keeps 280 ps of
+input delay and the point port 355 ps of output delay at the shorter
+period, and uncertainty, derates and scan shift stay as they were. A layout
+closed at 0.625 ns meets every check at 0.709 ns, so the 1.41 GHz part is
+the same layout, timed and powered with the functional mode's
+``CLK_PERIOD`` set to 709 ps.
+
+The ports stay exact to the cycle. No register is added between the record
+port and the triangle buffer's write port, so every figure of the Latency
+section holds, blocks leave G1 ``max(4, k)`` cycles apart, and exactly 64
+records wait between the port and G1 when the buffer is full. A stage may
+be added only in the ray lanes or the coefficient unit, where no port sees
+it, as long as a ray still enters every cycle.
+
+At 0.625 ns every path of run 23 loses 84 ps of setup slack. The groups
+that fail and their fixes are:
+
+=================  ==============================================  ============  ==============================================
+Group              Worst path in run 23 (SS, functional)           Slack (ps)    Fix
+=================  ==============================================  ============  ==============================================
+Record input       ``s_axis_tdata`` into the register files'       6.7, 39.7     An input register at the west edge takes the
+                   write data, ``s_axis_tvalid`` into their                      record and its valid. A record that finds the
+                   write gates                                                   buffer empty passes from it straight into a
+                                                                                 head register, so G1 still takes it two cycles
+                                                                                 after acceptance. The fill counts both
+                                                                                 registers.
+G1                 record-buffer read data into the hub's bank     25.3          G1 reads the head register. A record behind
+                   address                                                       the head is read into it after each take,
+                                                                                 which the four cycles between takes hide.
+G4 and G5          ``block_bx`` into ``far_read``, the write       58.8, 73.9,   The far read starts at G3 from inputs stable
+                   buffer into ``gath_value``, ``block_merge``     77.5, 73.5    since G2. The counts and enables are
+                   into ``new_count``, ``bank_we`` into                          restructured inside their cycles.
+                   ``bank_ce``
+Write port         ``bank_we`` into ``pending_low`` and the next   58.9, 61.5    The commit choice is computed a cycle ahead
+                   commit's address                                              from ``block_merge``, so the first commit
+                                                                                 after a 12-vertex merge is not lost.
+Assembly           the divider's remainder stages, the             33.7 to 61.3  Work moves between the ten existing stages,
+                   magnitude, reciprocal and centroid products                   and the divider and products are restructured.
+Sort and setup     the rank compare, the edge products             72.5, 50.6    As for the assembly.
+Ray lanes          the depth sum, the coefficient products         26.5, 38.4    Retimed inside the existing stages.
+Hit merge, bitmap  the queue head's retire loop, the write mask    78.1, 85.6    No stage, because a register in the head's
+                                                                                 loop would retire a tile every two cycles.
+                                                                                 Threshold voltage and sizing close them.
+Point output       ``m_axis_tready`` into ``m_axis_tvalid`` and    29.1          A port register and one skid entry.
+                   the entry count                                               ``m_axis_tready`` reaches only their load
+                                                                                 enables, never a clock gate's enable, and
+                                                                                 every point-port output leaves from a flop.
+=================  ==============================================  ============  ==============================================
+
+Run 25 timed release 1.2.1's RTL at 0.625 ns through placement and the
+clock tree, with scan flops, clock gates, derates and uncertainty in. The
+flow's own sizing and threshold choice left 889 failing endpoints, worst
+-29.9 ps, and the hit merge and bitmap met with 14 ps to spare. Its table
+by stage boundary sets the work in the assembly, the triangle setup, the
+coefficient unit and the lanes.
+
+The core holds at most 15,768 um2 of cells and taps at 62%. Release 1.2.1
+used 15,300 um2, which leaves 468 um2, or about 1,280 SDFHx1 flops
+(0.3645 um2 each) with no upsizing. Each new register is counted by unit at
+trial synthesis against this budget, the head register keeps only the
+fields that G1 reads, and area is taken back from cells off the critical
+paths where the count runs over.
 
 Floorplan
 ---------

@@ -341,3 +341,13 @@ own beside this table.
      - 0
      - 0
      - 78,210
+   * - 25
+     - release 1.2.1's RTL at 0.625 ns, 6
+     - 309.42 x 154.71
+     - clock tree
+     - -29.9
+     - -9,044
+     - 10.2 (fast)
+     -
+     -
+     - 78,668 (synthesis)

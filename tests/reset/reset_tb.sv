@@ -107,11 +107,11 @@ module reset_tb;
     void'($value$plusargs("limit_us=%f", limit_us));
   end
 
-  // Run clk at 0.709 ns and apb_pclk at 10 ns, at an unrelated phase
+  // Run clk at 0.625 ns and apb_pclk at 10 ns, at an unrelated phase
   initial begin
     forever begin
-      #0.354 clk = 1'b1;
-      #0.355 clk = 1'b0;
+      #0.312 clk = 1'b1;
+      #0.313 clk = 1'b0;
     end
   end
 

@@ -3,7 +3,7 @@
 
 module control_tb;
 
-  localparam real CLK_PERIOD = 0.709;
+  localparam real CLK_PERIOD = 0.625;
   localparam real APB_PERIOD = 10.0;
 
   // Clocks and resets
