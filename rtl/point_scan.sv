@@ -113,14 +113,12 @@ module point_scan (
   logic [23:0]  beat_keep;
   logic         halves_ready;
 
-  // Two-entry output queue
-  logic [191:0] entry_data [2];
-  logic [23:0]  entry_keep [2];
-  logic         entry_last [2];
-  logic         write_slot;
-  logic         read_slot;
-  logic         entry_read;
-  logic [1:0]   entry_count;
+  // Port register and skid entry
+  logic         skid_valid;
+  logic [191:0] skid_data;
+  logic [23:0]  skid_keep;
+  logic         skid_last;
+  logic         slice_load;
   logic         queue_full;
 
   // Add two thermometer counts that saturate at four
@@ -501,67 +499,75 @@ module point_scan (
     end
   end
 
-  // Queue beats in two entries so that ready only steps the read side. The scan side writes on the
-  // registered count, and the port shows the entry under the read pointer.
-  assign queue_full = entry_count == 2'd2;
-  assign entry_read = m_axis_tvalid && m_axis_tready;
+  // Hold beats in the port register and one skid entry behind it. The port is driven from flops,
+  // and ready steers only their next state, so the scan side stops on the registered skid valid.
+  assign queue_full = skid_valid;
+  assign slice_load = beat_valid || skid_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
-      entry_count <= '0;
       m_axis_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
       block_sent <= 1'b0;
     end else begin
-      if (beat_valid) begin
-        write_slot <= !write_slot;
-      end
-      if (entry_read) begin
-        read_slot <= !read_slot;
-      end
-      entry_count <= entry_count + 2'(beat_valid) - 2'(entry_read);
-      m_axis_tvalid <= entry_count + 2'(beat_valid) - 2'(entry_read) != 2'd0;
-      block_sent <= entry_read && m_axis_tlast;
+      m_axis_tvalid <= m_axis_tready ? (skid_valid || beat_valid) : (m_axis_tvalid || beat_valid);
+      skid_valid <= !m_axis_tready && (skid_valid || (beat_valid && m_axis_tvalid));
+      block_sent <= m_axis_tready && m_axis_tvalid && m_axis_tlast;
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic         entry_clock;
-    logic [191:0] data;
+  // Copy each beat that arrives behind a port beat. The copy counts only when ready is low.
+  logic skid_clock;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (beat_valid && write_slot == 1'(entry)),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clock)
-    );
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (beat_valid && m_axis_tvalid),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
 
-    always_ff @(posedge entry_clock) begin
-      data <= beat_data;
+  always_ff @(posedge skid_clock) begin
+    skid_data <= beat_data;
+    skid_keep <= beat_keep;
+    skid_last <= beat_last;
+  end
+
+  // Refill the port register, from the skid entry first. The gate opens on a beat or a full skid
+  // entry, and ready picks the value inside the gated clock because it must not reach a gate enable.
+  logic port_clock;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (slice_load),
+    .test_enable (test_enable),
+    .gated_clk   (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    if (m_axis_tready && skid_valid) begin
+      m_axis_tdata <= skid_data;
+    end else if (m_axis_tready || !m_axis_tvalid) begin
+      m_axis_tdata <= beat_data;
     end
-
-    assign entry_data[entry] = data;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_keep[0] <= '0;
-      entry_keep[1] <= '0;
-      entry_last[0] <= 1'b0;
-      entry_last[1] <= 1'b0;
-    end else if (beat_valid) begin
-      entry_keep[write_slot] <= beat_keep;
-      entry_last[write_slot] <= beat_last;
+      m_axis_tkeep <= '0;
+      m_axis_tlast <= 1'b0;
+    end else if (slice_load) begin
+      if (m_axis_tready && skid_valid) begin
+        m_axis_tkeep <= skid_keep;
+        m_axis_tlast <= skid_last;
+      end else if (m_axis_tready || !m_axis_tvalid) begin
+        m_axis_tkeep <= beat_keep;
+        m_axis_tlast <= beat_last;
+      end
     end
   end
-
-  assign m_axis_tdata = entry_data[read_slot];
-  assign m_axis_tkeep = entry_keep[read_slot];
-  assign m_axis_tlast = entry_last[read_slot];
 
   assign idle = full_pending == '0 && !read_active && !scan_ren && !fetch_valid && !word_valid
                 && !segment_valid && !group_valid && pack_count == '0 && !flush
-                && entry_count == '0;
+                && !m_axis_tvalid;
 
 endmodule

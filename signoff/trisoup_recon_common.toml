@@ -112,8 +112,8 @@ sources.VSS = [["M9", 31.48, 12.80], ["M9", 31.48, 16.00], ["M9", 31.48, 19.20],
 # Inputs that the function does not read
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "s_axis_tdata[240]", "s_axis_tdata[241]", "s_axis_tdata[242]", "s_axis_tdata[243]", "s_axis_tdata[244]", "s_axis_tdata[245]", "s_axis_tdata[246]", "s_axis_tdata[247]", "s_axis_tdata[248]", "s_axis_tdata[249]", "s_axis_tdata[250]", "s_axis_tdata[251]", "s_axis_tdata[252]", "s_axis_tdata[253]", "s_axis_tdata[254]", "s_axis_tdata[255]"]
-reason = "no register holds more than 16 bits, and the record buffer stores the acceptance time over the record's reserved bits 255:240"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "s_axis_tdata[22]", "s_axis_tdata[23]", "s_axis_tdata[152]", "s_axis_tdata[153]", "s_axis_tdata[154]", "s_axis_tdata[155]", "s_axis_tdata[156]", "s_axis_tdata[157]", "s_axis_tdata[158]", "s_axis_tdata[159]", "s_axis_tdata[160]", "s_axis_tdata[161]", "s_axis_tdata[162]", "s_axis_tdata[163]", "s_axis_tdata[164]", "s_axis_tdata[165]", "s_axis_tdata[166]", "s_axis_tdata[167]", "s_axis_tdata[168]", "s_axis_tdata[169]", "s_axis_tdata[170]", "s_axis_tdata[171]", "s_axis_tdata[172]", "s_axis_tdata[173]", "s_axis_tdata[174]", "s_axis_tdata[175]", "s_axis_tdata[176]", "s_axis_tdata[177]", "s_axis_tdata[178]", "s_axis_tdata[179]", "s_axis_tdata[180]", "s_axis_tdata[181]", "s_axis_tdata[182]", "s_axis_tdata[183]", "s_axis_tdata[184]", "s_axis_tdata[185]", "s_axis_tdata[186]", "s_axis_tdata[187]", "s_axis_tdata[188]", "s_axis_tdata[189]", "s_axis_tdata[190]", "s_axis_tdata[191]", "s_axis_tdata[192]", "s_axis_tdata[193]", "s_axis_tdata[194]", "s_axis_tdata[195]", "s_axis_tdata[196]", "s_axis_tdata[197]", "s_axis_tdata[198]", "s_axis_tdata[199]", "s_axis_tdata[200]", "s_axis_tdata[201]", "s_axis_tdata[202]", "s_axis_tdata[203]", "s_axis_tdata[204]", "s_axis_tdata[205]", "s_axis_tdata[206]", "s_axis_tdata[207]", "s_axis_tdata[208]", "s_axis_tdata[209]", "s_axis_tdata[210]", "s_axis_tdata[211]", "s_axis_tdata[212]", "s_axis_tdata[213]", "s_axis_tdata[214]", "s_axis_tdata[215]", "s_axis_tdata[216]", "s_axis_tdata[217]", "s_axis_tdata[218]", "s_axis_tdata[219]", "s_axis_tdata[220]", "s_axis_tdata[221]", "s_axis_tdata[222]", "s_axis_tdata[223]", "s_axis_tdata[224]", "s_axis_tdata[225]", "s_axis_tdata[226]", "s_axis_tdata[227]", "s_axis_tdata[228]", "s_axis_tdata[229]", "s_axis_tdata[230]", "s_axis_tdata[231]", "s_axis_tdata[232]", "s_axis_tdata[233]", "s_axis_tdata[234]", "s_axis_tdata[235]", "s_axis_tdata[236]", "s_axis_tdata[237]", "s_axis_tdata[238]", "s_axis_tdata[239]", "s_axis_tdata[240]", "s_axis_tdata[241]", "s_axis_tdata[242]", "s_axis_tdata[243]", "s_axis_tdata[244]", "s_axis_tdata[245]", "s_axis_tdata[246]", "s_axis_tdata[247]", "s_axis_tdata[248]", "s_axis_tdata[249]", "s_axis_tdata[250]", "s_axis_tdata[251]", "s_axis_tdata[252]", "s_axis_tdata[253]", "s_axis_tdata[254]", "s_axis_tdata[255]"]
+reason = "no register holds more than 16 bits, the record buffer stores the acceptance time over the record's reserved bits 255:240, and the record's other reserved bits (23:22 and 239:152) are ignored, so the input register leaves them out"
 
 # Scan, stitched after placement
 [[inserted]]

@@ -53,8 +53,9 @@ module activity_probe;
   int     records = 0;
 
   // Count the cycles and the record buffer's head changes
-  // A read-on-change buffer reads its head after a take with a record
-  // behind it, and after a record enters an empty buffer.
+  // The head changes after a take with a record behind it, and when a record
+  // enters an empty buffer. Only a head that was written to the register
+  // files costs a read, so the count bounds ren from above.
   always @(posedge bench.clk) begin
     logic push;
     logic take;
@@ -86,6 +87,18 @@ bind regfile_32x46 access_count #(.PORT ("ren")) probe_ren (.enable (ren));
 bind regfile_32x46 access_count #(.PORT ("wen")) probe_wen (.enable (wen));
 bind regfile_64x64 access_count #(.PORT ("ren")) probe_ren (.enable (ren));
 bind regfile_64x64 access_count #(.PORT ("wen")) probe_wen (.enable (wen));
+
+// Record buffer
+bind record_buffer change_count #(.WIDTH ($bits(arrival))) probe_arrival (.value (arrival));
+bind record_buffer change_count #(.WIDTH ($bits(head))) probe_head (.value (head));
+bind record_buffer change_count #(
+  .WIDTH ($bits(arrival) + $bits(arrival_valid) + $bits(empty) + $bits(fill) + $bits(head) + $bits(head_select) +
+          $bits(read_held) + $bits(read_ptr) + $bits(ready_q) + $bits(rec_valid) + $bits(stored) +
+          $bits(write_ptr))
+) probe_registers (
+  .value ({>>{arrival, arrival_valid, empty, fill, head, head_select, read_held, read_ptr, ready_q, rec_valid,
+              stored, write_ptr}})
+);
 
 // Edge store
 bind edge_store change_count #(.WIDTH ($bits(entry_data))) probe_entry_data (.value ({>>{entry_data}}));
@@ -261,26 +274,27 @@ bind hit_merge change_count #(
 );
 
 // Point scan
-bind point_scan change_count #(.WIDTH ($bits(entry_data))) probe_entry_data (.value ({>>{entry_data}}));
+bind point_scan change_count #(.WIDTH ($bits(m_axis_tdata))) probe_m_axis_tdata (.value (m_axis_tdata));
+bind point_scan change_count #(.WIDTH ($bits(skid_data))) probe_skid_data (.value (skid_data));
 bind point_scan change_count #(.WIDTH ($bits(word_data))) probe_word_data (.value ({>>{word_data}}));
 bind point_scan change_count #(
-  .WIDTH ($bits(base_x) + $bits(base_y) + $bits(base_z) + $bits(block_sent) + $bits(entry_count) +
-          $bits(entry_data) + $bits(entry_keep) + $bits(entry_last) + $bits(fetch_addr) + $bits(fetch_last) +
-          $bits(fetch_valid) + $bits(flush) + $bits(full_pending) + $bits(full_position) + $bits(group_bank) +
-          $bits(group_bit) + $bits(group_count) + $bits(group_end) + $bits(group_half) + $bits(group_valid) +
-          $bits(group_word) + $bits(half_free) + $bits(half_in_use) + $bits(halves_ready) +
-          $bits(m_axis_tvalid) + $bits(next_half) + $bits(pack_count) + $bits(pack_half) + $bits(pack_place) +
-          $bits(read_active) + $bits(read_half) + $bits(read_slot) + $bits(read_word) + $bits(scan_clear) +
-          $bits(scan_last) + $bits(scan_raddr) + $bits(scan_ren) + $bits(segment) + $bits(segment_bank) +
-          $bits(segment_final) + $bits(segment_half) + $bits(segment_last) + $bits(segment_valid) +
-          $bits(segment_word) + $bits(word_banks) + $bits(word_data) + $bits(word_half) + $bits(word_index) +
-          $bits(word_last) + $bits(word_valid) + $bits(write_slot))
+  .WIDTH ($bits(base_x) + $bits(base_y) + $bits(base_z) + $bits(block_sent) + $bits(fetch_addr) +
+          $bits(fetch_last) + $bits(fetch_valid) + $bits(flush) + $bits(full_pending) + $bits(full_position) +
+          $bits(group_bank) + $bits(group_bit) + $bits(group_count) + $bits(group_end) + $bits(group_half) +
+          $bits(group_valid) + $bits(group_word) + $bits(half_free) + $bits(half_in_use) + $bits(halves_ready) +
+          $bits(m_axis_tdata) + $bits(m_axis_tkeep) + $bits(m_axis_tlast) + $bits(m_axis_tvalid) +
+          $bits(next_half) + $bits(pack_count) + $bits(pack_half) + $bits(pack_place) + $bits(read_active) +
+          $bits(read_half) + $bits(read_word) + $bits(scan_clear) + $bits(scan_last) + $bits(scan_raddr) +
+          $bits(scan_ren) + $bits(segment) + $bits(segment_bank) + $bits(segment_final) + $bits(segment_half) +
+          $bits(segment_last) + $bits(segment_valid) + $bits(segment_word) + $bits(skid_data) +
+          $bits(skid_keep) + $bits(skid_last) + $bits(skid_valid) + $bits(word_banks) + $bits(word_data) +
+          $bits(word_half) + $bits(word_index) + $bits(word_last) + $bits(word_valid))
 ) probe_registers (
-  .value ({>>{base_x, base_y, base_z, block_sent, entry_count, entry_data, entry_keep, entry_last, fetch_addr,
-              fetch_last, fetch_valid, flush, full_pending, full_position, group_bank, group_bit, group_count,
-              group_end, group_half, group_valid, group_word, half_free, half_in_use, halves_ready, m_axis_tvalid,
-              next_half, pack_count, pack_half, pack_place, read_active, read_half, read_slot, read_word,
-              scan_clear, scan_last, scan_raddr, scan_ren, segment, segment_bank, segment_final, segment_half,
-              segment_last, segment_valid, segment_word, word_banks, word_data, word_half, word_index, word_last,
-              word_valid, write_slot}})
+  .value ({>>{base_x, base_y, base_z, block_sent, fetch_addr, fetch_last, fetch_valid, flush, full_pending,
+              full_position, group_bank, group_bit, group_count, group_end, group_half, group_valid, group_word,
+              half_free, half_in_use, halves_ready, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tvalid,
+              next_half, pack_count, pack_half, pack_place, read_active, read_half, read_word, scan_clear,
+              scan_last, scan_raddr, scan_ren, segment, segment_bank, segment_final, segment_half, segment_last,
+              segment_valid, segment_word, skid_data, skid_keep, skid_last, skid_valid, word_banks, word_data,
+              word_half, word_index, word_last, word_valid}})
 );
