@@ -17,13 +17,19 @@ if {$flop_count < $chain_count} {
 }
 
 # Cut the die into vertical stripes of equal flop count
-# Each stripe is walked bottom to top, so a chain runs short and local.
+# Each stripe is walked up its west half and down its east half, so a chain
+# runs short and local and both its ends lie at the south edge, where the
+# scan pins are. A chain that ended at the north edge left its scan output
+# 150 um of wire from the pin, more than the 280 ps budget allows at 625 ps.
 set by_x [lsort -integer -index 0 $flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  lappend chains [lmap entry [lsort -integer -index 1 [lrange $by_x $first $last]] {lindex $entry 2}]
+  set middle [expr {($first + $last) / 2}]
+  set up [lsort -integer -index 1 [lrange $by_x $first $middle]]
+  set down [lsort -integer -decreasing -index 1 [lrange $by_x [expr {$middle + 1}] $last]]
+  lappend chains [lmap entry [concat $up $down] {lindex $entry 2}]
 }
 
 # Keep synchronizer stages and the control domain off the chain ends
