@@ -511,8 +511,8 @@ module point_scan (
       block_sent <= 1'b0;
     end else begin
       m_axis_tvalid <= m_axis_tready ? (skid_valid || beat_valid) : (m_axis_tvalid || beat_valid);
-      skid_valid <= !m_axis_tready && (skid_valid || (beat_valid && m_axis_tvalid));
-      block_sent <= m_axis_tready && m_axis_tvalid && m_axis_tlast;
+      skid_valid <= m_axis_tready ? 1'b0 : (skid_valid || (beat_valid && m_axis_tvalid));
+      block_sent <= m_axis_tready ? (m_axis_tvalid && m_axis_tlast) : 1'b0;
     end
   end
 
@@ -534,7 +534,21 @@ module point_scan (
 
   // Refill the port register, from the skid entry first. The gate opens on a beat or a full skid
   // entry, and ready picks the value inside the gated clock because it must not reach a gate enable.
-  logic port_clock;
+  // Both candidates come from registers, so that the late ready only selects between them.
+  logic [191:0] ready_data;
+  logic [191:0] stall_data;
+  logic [23:0]  ready_keep;
+  logic [23:0]  stall_keep;
+  logic         ready_last;
+  logic         stall_last;
+  logic         port_clock;
+
+  assign ready_data = skid_valid ? skid_data : beat_data;
+  assign ready_keep = skid_valid ? skid_keep : beat_keep;
+  assign ready_last = skid_valid ? skid_last : beat_last;
+  assign stall_data = m_axis_tvalid ? m_axis_tdata : beat_data;
+  assign stall_keep = m_axis_tvalid ? m_axis_tkeep : beat_keep;
+  assign stall_last = m_axis_tvalid ? m_axis_tlast : beat_last;
 
   clock_gate u_port_gate (
     .clk         (clk),
@@ -544,11 +558,7 @@ module point_scan (
   );
 
   always_ff @(posedge port_clock) begin
-    if (m_axis_tready && skid_valid) begin
-      m_axis_tdata <= skid_data;
-    end else if (m_axis_tready || !m_axis_tvalid) begin
-      m_axis_tdata <= beat_data;
-    end
+    m_axis_tdata <= m_axis_tready ? ready_data : stall_data;
   end
 
   always_ff @(posedge clk) begin
@@ -556,13 +566,8 @@ module point_scan (
       m_axis_tkeep <= '0;
       m_axis_tlast <= 1'b0;
     end else if (slice_load) begin
-      if (m_axis_tready && skid_valid) begin
-        m_axis_tkeep <= skid_keep;
-        m_axis_tlast <= skid_last;
-      end else if (m_axis_tready || !m_axis_tvalid) begin
-        m_axis_tkeep <= beat_keep;
-        m_axis_tlast <= beat_last;
-      end
+      m_axis_tkeep <= m_axis_tready ? ready_keep : stall_keep;
+      m_axis_tlast <= m_axis_tready ? ready_last : stall_last;
     end
   end
 
