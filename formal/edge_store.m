@@ -8,6 +8,7 @@ const
   BYPASS : 1;
   DELAY_TAKEN : 1;
   COMMIT_IN_G2 : 1;
+  MERGE_AHEAD : 1;
   GATHERS : 1;
   MAX_STALL : 15;
 
@@ -51,6 +52,12 @@ var
   taken_bank : bank_t;
   read_data : array [bank_t] of flags_t;
 
+  -- The commit planned for this cycle, and the entries that will be pending
+  -- when the next cycle starts, from which the next commit is planned
+  commit_planned : boolean;
+  commit_bank : bank_t;
+  candidate : array [bank_t] of boolean;
+
   allowed_stall : count_t;
   stall : stall_t;
 
@@ -85,11 +92,29 @@ begin
   undefine taken_bank;
 end;
 
-procedure cycle(commit : boolean; c : bank_t);
+procedure cycle(plan : boolean; p : bank_t);
 var
   word : flags_t;
   departs : boolean;
+  commit : boolean;
+  c : bank_t;
+  merged : array [bank_t] of boolean;
 begin
+  -- Check the planned commit against the entries
+  if commit_planned then
+    if entry[commit_bank].state != PENDING then
+      error "the write port commits an entry that is not pending";
+    end;
+  elsif pending_count() > 0 & (COMMIT_IN_G2 = 1 | stage != G2) then
+    error "a pending entry waits through a cycle without a commit";
+  end;
+
+  commit := commit_planned;
+  c := 0;
+  if commit_planned then
+    c := commit_bank;
+  end;
+
   -- Read the banks of the gather
   if stage = G2 then
     for b : bank_t do
@@ -123,6 +148,9 @@ begin
   end;
 
   -- Compare with the write buffer, then merge new vertices
+  for b : bank_t do
+    merged[b] := false;
+  end;
   if stage = G5 then
     for b : bank_t do
       if pipe[b].kind != NONE then
@@ -142,6 +170,7 @@ begin
           entry[b].state := PENDING;
           entry[b].word := pipe[b].word;
           entry[b].data := word;
+          merged[b] := true;
         end;
       end;
     end;
@@ -186,6 +215,30 @@ begin
     g1_ready := false;
     stall := 0;
   end;
+
+  -- Plan the next commit, and add the entries that become pending in it
+  -- The block now in G5 merges in the next cycle. With MERGE_AHEAD = 0 its
+  -- merges join only after the merge, and with COMMIT_IN_G2 = 0 nothing is
+  -- planned for a G2 cycle.
+  if plan & (COMMIT_IN_G2 = 1 | stage != COMPOSE) then
+    candidate[p] := false;
+    commit_planned := true;
+    commit_bank := p;
+  else
+    commit_planned := false;
+    undefine commit_bank;
+  end;
+  for b : bank_t do
+    if MERGE_AHEAD = 1 then
+      if stage = G5 then
+        if pipe[b].kind = NEW then
+          candidate[b] := true;
+        end;
+      end;
+    elsif merged[b] then
+      candidate[b] := true;
+    end;
+  end;
 end;
 
 startstate "reset"
@@ -202,23 +255,29 @@ begin
   end;
   g1_ready := false;
   clear_pipe();
+  commit_planned := false;
+  undefine commit_bank;
+  for b : bank_t do
+    candidate[b] := false;
+  end;
   allowed_stall := 0;
   stall := 0;
 end;
 
--- Clock cycles. The commit takes any pending entry, which covers the
--- design's order (banks of the blocks in G1 to G5 first, then lowest bank).
-ruleset c : bank_t do
-  rule "cycle with a commit"
-    stage != COMPOSE & entry[c].state = PENDING & (COMMIT_IN_G2 = 1 | stage != G2)
+-- Clock cycles. Each commits the entry planned in the cycle before and plans
+-- the next commit from any candidate, which covers the design's order (banks
+-- of the blocks in G1 and G2 first, then the lowest bank).
+ruleset p : bank_t do
+  rule "cycle that plans a commit"
+    stage != COMPOSE & candidate[p]
   ==>
   begin
-    cycle(true, c);
+    cycle(true, p);
   end;
 end;
 
-rule "cycle without a commit"
-  stage != COMPOSE & (pending_count() = 0 | (COMMIT_IN_G2 = 0 & stage = G2))
+rule "cycle that plans no commit"
+  stage != COMPOSE & forall b : bank_t do !candidate[b] end
 ==>
 begin
   cycle(false, 0);

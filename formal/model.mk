@@ -17,9 +17,10 @@ MODEL_BROKEN_threshold_5 := $(MODEL_CONFIG_threshold) -e 's/THRESHOLD : 4;/THRES
 MODEL_BROKEN_no_commit_in_g2 := $(MODEL_CONFIG_threshold) -e 's/COMMIT_IN_G2 : 1;/COMMIT_IN_G2 : 0;/'
 MODEL_BROKEN_tight_wait := $(MODEL_CONFIG_threshold) \
 	-e 's/allowed_stall := pending_count() - THRESHOLD;/allowed_stall := pending_count() - THRESHOLD - 1;/'
+MODEL_BROKEN_no_merge_ahead := -e 's/MERGE_AHEAD : 1;/MERGE_AHEAD : 0;/'
 
 MODEL_CONFIGS := data threshold
-MODEL_BROKEN := no_bypass no_delay threshold_5 no_commit_in_g2 tight_wait
+MODEL_BROKEN := no_bypass no_delay threshold_5 no_commit_in_g2 tight_wait no_merge_ahead
 
 .PHONY: model model-broken
 .SECONDARY:

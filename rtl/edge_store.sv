@@ -102,13 +102,33 @@ module edge_store #(
   end
 
   // G1 slot view of the head record
-  logic [11:0] head_far;
+  logic [11:0]      head_far;
+  logic [2:0][2:0]  head_axis_merges;
 
   always_comb begin
     for (int slot = 0; slot < 12; slot++) begin
       head_far[slot] = (SLOT_X[slot] && head_bx == 6'd63) || (SLOT_Y[slot] && head_by == 6'd63);
     end
   end
+
+  // Count the merges of each axis
+  // A new vertex is merged into a bank unless its edge lies on a far face,
+  // so this matches the bits of head_merge without the bank decode.
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      head_axis_merges[axis] = '0;
+      for (int slot = 4 * axis; slot < 4 * axis + 4; slot++) begin
+        head_axis_merges[axis] += 3'(head_kind[slot] == 2'd1 && !head_far[slot]);
+      end
+    end
+  end
+
+  // Decode the position for the far store
+  logic [63:0] head_x_select;
+  logic [63:0] head_y_select;
+
+  assign head_x_select = 64'd1 << head_bx;
+  assign head_y_select = 64'd1 << head_by;
 
   // Stage flags and credits
   logic       stage_g2;
@@ -125,17 +145,17 @@ module edge_store #(
 
   logic [23:0] bank_ce;
   logic [23:0] bank_we;
-  logic [23:0] candidate;
+  logic [23:0] commit_next;
+  logic        committing;
 
   assign gather_busy = stage_g2 || stage_g3 || stage_g4;
 
   // Count pending entries after this cycle's commit and merge
-  assign pending_count_next = pending_count - {4'd0, |bank_we} + (stage_g5 ? {1'b0, new_count} : 5'd0);
+  assign pending_count_next = pending_count - {4'd0, committing} + (stage_g5 ? {1'b0, new_count} : 5'd0);
 
   // Look one cycle ahead at the count, so that rec_take starts at registers.
-  // The commit of the next cycle is known now, and so is a merge, which can
-  // only follow a G4 cycle. The late commit choice only selects between two
-  // compares of the count.
+  // The commit of the next cycle is already registered, and a merge can only
+  // follow a G4 cycle.
   logic pending_low;
 
   assign pending_base = pending_count_next + (stage_g4 ? {1'b0, new_count} : 5'd0);
@@ -152,6 +172,7 @@ module edge_store #(
       credits       <= CREDIT_BITS'(CREDITS);
       pending_count <= '0;
       pending_low   <= 1'b1;
+      committing    <= 1'b0;
       idle          <= 1'b1;
     end else begin
       stage_g2      <= take;
@@ -160,8 +181,9 @@ module edge_store #(
       stage_g5      <= stage_g4;
       credits       <= credits - CREDIT_BITS'(take) + CREDIT_BITS'(credit_return);
       pending_count <= pending_count_next;
-      pending_low   <= (candidate != '0) ? (pending_base <= 5'(PENDING_LIMIT + 1)) :
-                                          (pending_base <= 5'(PENDING_LIMIT));
+      pending_low   <= (commit_next != '0) ? (pending_base <= 5'(PENDING_LIMIT + 1)) :
+                                            (pending_base <= 5'(PENDING_LIMIT));
+      committing    <= (commit_next != '0);
       idle          <= !(take || gather_busy || stage_g5);
     end
   end
@@ -178,6 +200,9 @@ module edge_store #(
   logic [23:0]       block_merge;
   logic [23:0][1:0]  block_byte;
   logic [23:0][7:0]  block_merge_value;
+  logic [2:0][2:0]   block_axis_merges;
+  logic [63:0]       block_x_select;
+  logic [63:0]       block_y_select;
 
   logic block_clock;
 
@@ -200,12 +225,15 @@ module edge_store #(
     block_merge       <= head_merge;
     block_byte        <= head_byte;
     block_merge_value <= head_merge_value;
+    block_axis_merges <= head_axis_merges;
+    block_x_select    <= head_x_select;
+    block_y_select    <= head_y_select;
   end
 
-  // Count the block's new vertices at G2, in time for the G4 look-ahead
+  // Add the block's merges at G2, in time for the G4 look-ahead
   always_ff @(posedge clk) begin
     if (stage_g2) begin
-      new_count <= 4'($countones(block_merge));
+      new_count <= 4'(block_axis_merges[0]) + 4'(block_axis_merges[1]) + 4'(block_axis_merges[2]);
     end
   end
 
@@ -215,30 +243,31 @@ module edge_store #(
   logic [23:0][7:0]  entry_word;
   logic [23:0][31:0] entry_data;
   logic [23:0]       merge;
-  logic [23:0]       pending_next;
+  logic [23:0]       merge_next;
   logic [23:0][7:0]  commit_word;
   logic [23:0]       defer_next;
   logic [23:0][7:0]  gather_word;
   logic [23:0]       gather_read;
   logic [23:0]       read_g2;
+  logic [23:0]       waiting;
+  logic [23:0]       candidate;
   logic [23:0]       preferred;
   logic [23:0]       preferred_first;
   logic [23:0]       candidate_first;
-  logic [23:0]       commit_next;
+  logic [23:0]       commit_choice;
 
-  // Load the G5 merge mask at G4 to keep stage_g5 off the commit choice
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      merge <= '0;
-    end else begin
-      merge <= stage_g4 ? block_merge : '0;
-    end
-  end
+  // Take the merge mask of the next cycle from a block in G4
+  assign merge_next = stage_g4 ? block_merge : '0;
 
-  assign pending_next = (entry_pending & ~bank_we) | merge;
+  // Choose the commit of the cycle after next
+  // The candidates are the entries pending when that cycle starts. A block
+  // in G4 merges in the next cycle, so its merges join them now and the
+  // first one commits right after the merge. The choice keeps its own set
+  // of entries not yet chosen (waiting) and never reads bank_we, which
+  // keeps the bank pins out of its loop.
+  assign candidate = waiting | merge_next;
 
-  // Pick the next commit, banks of the next gathers first
-  assign candidate = pending_next & ~defer_next;
+  // Prefer the banks of the next gathers
   assign preferred = candidate & ((rec_valid ? head_set : '0) | read_g2);
 
   // Find both lowest banks at once, then choose
@@ -249,7 +278,20 @@ module edge_store #(
     end
   end
 
-  assign commit_next = (preferred != '0) ? preferred_first : candidate_first;
+  assign commit_choice = (preferred != '0) ? preferred_first : candidate_first;
+
+  // Register the merge mask and the choice
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge       <= '0;
+      waiting     <= '0;
+      commit_next <= '0;
+    end else begin
+      merge       <= merge_next;
+      waiting     <= candidate & ~commit_choice;
+      commit_next <= commit_choice;
+    end
+  end
 
   // Resolve gathered words against the write buffer at G5
   // The compare is made at G4 and held. No merge falls between a block's G2
@@ -302,7 +344,19 @@ module edge_store #(
       entry_pending <= '0;
     end else begin
       entry_valid   <= entry_valid | merge;
-      entry_pending <= pending_next;
+      entry_pending <= (entry_pending & ~bank_we) | merge;
+    end
+  end
+
+  // Check the planned commits against the entries
+  // entry_pending follows the commits and merges themselves. Only these
+  // checks and the testbench read it, so synthesis removes it.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((bank_we & ~entry_pending) == '0)
+        else $error("edge_store commits a bank without a pending entry");
+      assert (entry_pending == '0 || bank_we != '0)
+        else $error("edge_store leaves a pending entry without a commit");
     end
   end
 
@@ -388,8 +442,8 @@ module edge_store #(
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
-    .bx          (block_bx),
-    .by          (block_by),
+    .x_select    (block_x_select),
+    .y_select    (block_y_select),
     .bz_parity   (block_bz[0]),
     .write       (stage_g5),
     .new_vertex  (block_new),
@@ -400,8 +454,9 @@ module edge_store #(
   );
 
   // Hold the far read from G4
-  // The far writes of the block ahead are in by then. Only slots 1, 6, 9
-  // and 10 are ever read from the far store.
+  // The far writes of the block ahead land before G2, and the position
+  // selects are registered at G1. Only slots 1, 6, 9 and 10 are ever read
+  // from the far store.
   always_ff @(posedge hold_clock) begin
     far_read <= {far_value[8*10 +: 8], far_value[8*9 +: 8], far_value[8*6 +: 8], far_value[8*1 +: 8]};
   end

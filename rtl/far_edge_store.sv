@@ -4,8 +4,8 @@ module far_edge_store (
   input  logic        rst,
   input  logic        test_enable,
 
-  input  logic [5:0]  bx,
-  input  logic [5:0]  by,
+  input  logic [63:0] x_select,
+  input  logic [63:0] y_select,
   input  logic        bz_parity,
 
   input  logic        write,
@@ -27,8 +27,8 @@ module far_edge_store (
   logic [7:0]  z_edge_y64;
 
   // Blocks on the far faces
-  assign edge_x = (bx == 6'd63);
-  assign edge_y = (by == 6'd63);
+  assign edge_x = x_select[63];
+  assign edge_y = y_select[63];
 
   // Steer slot values to corner layers
   // Slots 6 and 1 sit in the block's own corner layer, slots 7 and 3 in the
@@ -50,9 +50,9 @@ module far_edge_store (
       logic [7:0] y_vertex;
       logic [7:0] x_vertex;
 
-      assign y_write = write && edge_x && (by == index) &&
+      assign y_write = write && edge_x && y_select[index] &&
                        ((bz_parity == layer) ? new_vertex[6] : new_vertex[7]);
-      assign x_write = write && edge_y && (bx == index) &&
+      assign x_write = write && edge_y && x_select[index] &&
                        ((bz_parity == layer) ? new_vertex[1] : new_vertex[3]);
 
       clock_gate u_y_gate (
@@ -98,11 +98,16 @@ module far_edge_store (
 
   // Read both layers at the block position
   // Only slots 1 and 6 are gathered here. Slots 3 and 7 lie in the layer
-  // above, which no earlier block has written.
+  // above, which no earlier block has written. The position arrives as
+  // one-hot selects registered at G1, so the read needs no decoder.
   always_comb begin
     for (int layer = 0; layer < 2; layer++) begin
-      y_edge_read[layer] = y_edge[layer][by];
-      x_edge_read[layer] = x_edge[layer][bx];
+      y_edge_read[layer] = '0;
+      x_edge_read[layer] = '0;
+      for (int index = 0; index < 64; index++) begin
+        y_edge_read[layer] |= y_edge[layer][index] & {8{y_select[index]}};
+        x_edge_read[layer] |= x_edge[layer][index] & {8{x_select[index]}};
+      end
     end
   end
 

@@ -100,6 +100,14 @@ module gather_crossbar (
   assign capture = stage_g3 ? (gather_read & ~defer) :
                    stage_g4 ? defer : '0;
 
+  // Never write the deferred bank during its read
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(stage_g3 && (bank_we & defer) != '0))
+        else $error("gather_crossbar writes the bank of the deferred read");
+    end
+  end
+
   for (genvar bank = 0; bank < 24; bank++) begin : g_return
     logic        return_clock;
     logic [31:0] word;
@@ -121,23 +129,28 @@ module gather_crossbar (
   // Route bank bytes back to slots
   // Slot 4a + 2dv + du sits in bank 8a + 4px + 2py + pz, where the corner
   // parity along the edge axis is the block's and the other two are offset
-  // by du along u and dv along v.
+  // by du along u and dv along v. The parity is decoded once, so each slot
+  // takes its byte through one AND-OR level instead of a mux tree.
+  logic [7:0] corner_select;
+
+  always_comb begin
+    for (int corner = 0; corner < 8; corner++) begin
+      corner_select[corner] = ({parity[0], parity[1], parity[2]} == 3'(corner));
+    end
+  end
+
   for (genvar slot = 0; slot < 12; slot++) begin : g_slot
     localparam int AXIS = slot / 4;
     localparam int DU   = slot % 2;
     localparam int DV   = (slot / 2) % 2;
-
-    logic [2:0] corner;
-    logic [4:0] bank;
+    localparam int FLIP = DU * (4 >> ((AXIS + 1) % 3)) + DV * (4 >> ((AXIS + 2) % 3));
 
     always_comb begin
-      corner = parity;
-      corner[(AXIS + 1) % 3] = parity[(AXIS + 1) % 3] ^ DU[0];
-      corner[(AXIS + 2) % 3] = parity[(AXIS + 2) % 3] ^ DV[0];
-      bank = 5'(8 * AXIS) + {2'b00, corner[0], corner[1], corner[2]};
+      slot_vertex[8*slot +: 8] = '0;
+      for (int corner = 0; corner < 8; corner++) begin
+        slot_vertex[8*slot +: 8] |= bank_vertex[8*(8*AXIS + (corner ^ FLIP)) +: 8] & {8{corner_select[corner]}};
+      end
     end
-
-    assign slot_vertex[8*slot +: 8] = bank_vertex[8*bank +: 8];
   end
 
 endmodule
