@@ -9,7 +9,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/config.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route eco final check check-flow ci equiv model signoff power-1g41 release own-checks views clean FORCE
+.PHONY: all synth floorplan place cts route eco final check check-flow ci equiv model signoff signoff-1g41 release own-checks views clean FORCE
 all: place
 
 # RTL from design.json, unless RTL_FILES is given
@@ -292,15 +292,16 @@ signoff: $(STAMPS)/final.done
 	    -D build=$(BUILD) --out $(BUILD)/signoff/trisoup_recon || status=1; \
 	  exit $$status
 
-# Power of the 1.41 GHz grade
+# The 1.41 GHz grade
 # The 1.41 GHz part is the same layout, timed at 709 ps through the
-# functional mode's CLK_PERIOD. Its own configuration runs the workload at
-# that period and judges its power goal.
+# functional mode's CLK_PERIOD. Its own configuration runs the testbench,
+# the timing and the power at that period, with the placement for the
+# outline, and judges the goals, the power job's 120 mW among them.
 SIGNOFF_1G41_CONFIG := signoff/trisoup_recon_1g41.toml
 
-power-1g41: $(STAMPS)/final.done
+signoff-1g41: $(STAMPS)/final.done
 	cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_1G41_CONFIG) -j $(SIGNOFF_THREADS) \
-	  -D build=$(BUILD) --only power,goals --out $(BUILD)/signoff/trisoup_recon_1g41
+	  -D build=$(BUILD) --only bench,placement,slack,power,goals --out $(BUILD)/signoff/trisoup_recon_1g41
 
 # Release
 # The release runs from a clean checkout: the whole build to GDS with the ECO
@@ -323,7 +324,7 @@ release:
 	  $(MAKE) --no-print-directory equiv-rehung || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views || status=1; \
-	  $(MAKE) --no-print-directory power-1g41 || status=1; \
+	  $(MAKE) --no-print-directory signoff-1g41 || status=1; \
 	  cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release $(SIGNOFF_ARGS) \
 	    -D build=$(BUILD) --out $(BUILD)/signoff/trisoup_recon || status=1; \
 	  if [ $$status -eq 0 ]; then echo "release: done"; else echo "release: FAIL"; fi; \
