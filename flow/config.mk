@@ -48,9 +48,11 @@ export FLOOR_PIN_MACRO_CLEARANCE = 10.0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Aim the placer's routing estimate at 90% of the tracks. At its default of
-# 100% the hottest spots left the global route one track over on M6.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# Aim the placer's routing estimate at 85% of the tracks. At its default of
+# 100% the hottest spots left the global route one track over on M6, and at
+# 90% the triangle setup's vertex queue between the triangle buffers still
+# left one edge over on M2 and one on M6 at 1.6 GHz (run 30).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_END_EXCLUDE = *stage_first* *stage_second* u_apb_regs.* u_apb_reset_sync.*
@@ -86,6 +88,9 @@ export CTS_GATE_REACH = 80
 export CTS_GATE_WIRE_DELAY = 0.1
 export CTS_GATE_PASSES = 3
 export CTS_GATE_STEP = 2
+# The point port registers take their clock through one more buffer, so
+# that the late m_axis_tready meets their load enables.
+export CTS_POINT_PORT_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 export SHIFT_HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
@@ -112,7 +117,7 @@ export EXTRACT_SHELL = openroad -no_init -no_splash -threads 1 -exit
 # stopped the detailed router (DRT-9419); within 60 ps it routes cleanly.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed route

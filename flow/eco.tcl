@@ -140,7 +140,9 @@ while {$rounds < $::env(ECO_ROUNDS) && [llength [short_scenes $current $setup_ma
     repair_timing -setup -setup_margin $setup_margin -verbose {*}$repair_args
   }
   if {$repair_hold} {
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
     repair_timing -hold -hold_margin $hold_margin -verbose {*}$repair_args
+    set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
   }
 
   # Legalize only new and resized cells

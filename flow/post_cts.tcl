@@ -172,8 +172,39 @@ source $::env(FLOW_DIR)/balance_gates.tcl
 balance_clock_gates [lmap entry $::macro_clock_gates {$block findInst [lindex $entry 0]}] {slow fast} \
   $::env(CTS_GATE_REACH) $::env(CTS_GATE_WIRE_DELAY) $::env(CTS_GATE_PASSES) $::env(CTS_GATE_STEP)
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Delay the point port registers' clock
+# m_axis_tready arrives 355 ps into the cycle and must reach the load
+# enables of the 219 registers behind the port, while the port's outputs,
+# launched by the same registers, had 29 ps to spare at global route
+# (run 29). One buffer on their clock moves about 15 ps from the outputs to
+# the ready. The data registers take it at their clock gate's input, the
+# others on their leaf nets. The registers stay within the sign-off bound of
+# 30 ps around the register mean.
+set delay_cell $::env(CTS_POINT_PORT_DELAY_CELL)
+set delayed_pins [get_pins u_point_scan.u_port_gate.u_icg/CLK]
+foreach pattern {m_axis_tkeep* m_axis_tlast* m_axis_tvalid* skid_valid* block_sent*} {
+  set delayed_pins [concat $delayed_pins [get_pins u_point_scan.$pattern/CLK]]
+}
+set pins_by_net [dict create]
+foreach pin $delayed_pins {
+  dict lappend pins_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net_name pins} $pins_by_net {
+  insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name point_port_clock -net_name point_port_clock
+  puts "post_cts: [llength $pins] point port clock pins on $net_name delayed by $delay_cell"
+}
+estimate_parasitics -placement
+
+# Repair setup, then hold, at both corners
+# The hold repair may use the kit's HB delay cells in RVT. Most hold cells
+# pad the macros' 50 ps input hold, and with buffers alone they took 723 um2
+# at global route (run 28), more than the core had left. The platform's list
+# bars the delay cells with the other xp cells, so they are freed for the
+# hold repair only.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 detailed_placement
 
 # Repair hold in shift mode
