@@ -48,11 +48,10 @@ export FLOOR_PIN_MACRO_CLEARANCE = 10.0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Aim the placer's routing estimate at 85% of the tracks. At its default of
-# 100% the hottest spots left the global route one track over on M6, and at
-# 90% the triangle setup's vertex queue between the triangle buffers still
-# left one edge over on M2 and one on M6 at 1.6 GHz (run 30).
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+# Aim the placer's routing estimate at 90% of the tracks. At its default of
+# 100% the hottest spots left the global route one track over on M6.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_END_EXCLUDE = *stage_first* *stage_second* u_apb_regs.* u_apb_reset_sync.*
