@@ -51,7 +51,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Aim the placer's routing estimate at 90% of the tracks. At its default of
 # 100% the hottest spots left the global route one track over on M6.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_END_EXCLUDE = *stage_first* *stage_second* u_apb_regs.* u_apb_reset_sync.*
