@@ -110,55 +110,109 @@ if {$role eq "top"} {
   }
 }
 
-# Find the worst slack of each port group
-set groups {
-  record {s_axis_*}
-  point {m_axis_*}
-  control {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}
-  scan {scan_* test_mode}
-  reset {rst_n apb_presetn}
+# List the ports of each side
+# The top lists the model's pins, so that a pin missing from either the
+# model or the netlist shows as a port of one side only.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set model_directions {}
+if {$role eq "top"} {
+  set model_cell [get_lib_cells -of_objects [get_cells $::env(BOUNDARY_INSTANCE)]]
+  foreach pin [get_lib_pins -of_objects $model_cell] {
+    dict set model_directions [get_name $pin] [get_property $pin direction]
+  }
+  set names [dict keys $model_directions]
+} else {
+  set names [lmap port [get_ports *] {get_full_name $port}]
 }
 
-proc worst_slack_of {arguments} {
+# Give each signal port a state
+# A constant or unloaded port has no paths, and the comparison counts its
+# arcs as untimed rather than passed.
+set ports {}
+foreach name $names {
+  set port [get_ports -quiet $name]
+  if {![llength $port]} {
+    puts $report [join [list port $name [dict get $model_directions $name] unconnected] "\t"]
+    continue
+  }
+  set direction [get_property $port direction]
+  if {$direction in {power ground}} {
+    continue
+  }
+  set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+  set end_direction [expr {$direction eq "input" ? "input" : "output"}]
+  set ends [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == $end_direction"]
+  if {$name in $clock_ports} {
+    set state clock
+  } elseif {$value in {0 1}} {
+    set state constant_$value
+  } elseif {![llength $ends]} {
+    set state unloaded
+  } else {
+    set state data
+  }
+  puts $report [join [list port $name $direction $state] "\t"]
+  if {$state ne "clock"} {
+    lappend ports $port $direction
+  }
+}
+
+proc worst_path {arguments} {
   set worst ""
   foreach path [find_timing_paths {*}$arguments -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
     }
   }
   return $worst
 }
 
-# Time each group with and without clock reconvergence credit
+# Time every port with and without clock reconvergence credit
 # On the flat block an output's launch register shares the trunk of the tree
 # with the reference register, and the credit for that shared path is up to
 # the derates' spread on it. A chip's neighbour shares no path with the
 # block's registers, and the model carries none, so the comparison takes the
 # flat slack without the credit.
-foreach {group patterns} $groups {
-  set ports [get_ports -quiet $patterns]
-  set inputs [get_ports -quiet $patterns -filter "direction == input"]
-  set outputs [get_ports -quiet $patterns -filter "direction == output"]
-  if {![llength $ports]} {
-    error "boundary: group $group matches no port"
-  }
-  foreach {kind delay objects} [list input_setup max $inputs input_hold min $inputs \
-                                  output_setup max $outputs output_hold min $outputs] {
-    set slacks {}
-    foreach credit {1 0} {
-      set ::sta_crpr_enabled $credit
-      set slack ""
-      if {[llength $objects]} {
-        set side [expr {[string match input_* $kind] ? "-from" : "-to"}]
-        set slack [worst_slack_of [list $side $objects -path_delay $delay]]
+set slacks {}
+foreach credit {1 0} {
+  set ::sta_crpr_enabled $credit
+  foreach {port direction} $ports {
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach {check delay} {setup max hold min} {
+      set path [worst_path [list $side $port -path_delay $delay]]
+      set key [list [get_full_name $port] ${direction}_$check]
+      if {$path eq ""} {
+        dict set slacks $key $credit [list none - -]
+        continue
       }
-      lappend slacks [expr {$slack eq "" ? "none" : $slack}]
+      if {$direction eq "input"} {
+        set clock [get_property $path endpoint_clock]
+        set far [get_property $path endpoint]
+      } else {
+        set clock [get_property $path startpoint_clock]
+        set far [get_property $path startpoint]
+      }
+      dict set slacks $key $credit [list [get_property $path slack] [get_name $clock] [get_full_name $far]]
     }
-    set ::sta_crpr_enabled 1
-    puts $report [join [list slack $group $kind {*}$slacks] "\t"]
-    puts "boundary: $group $kind [lindex $slacks 0] ps, [lindex $slacks 1] ps without reconvergence credit"
   }
 }
+set ::sta_crpr_enabled 1
+
+# Write one line for each arc
+set timed 0
+dict for {key values} $slacks {
+  lassign [dict get $values 1] slack clock far
+  set bare [lindex [dict get $values 0] 0]
+  if {$slack ne "none"} {
+    incr timed
+  }
+  puts $report [join [list arc {*}$key $slack $bare $clock $far] "\t"]
+}
 close $report
+puts "boundary: [dict size $slacks] arcs of [expr {[llength $ports] / 2}] ports, $timed of them timed"
 puts "boundary: wrote $::env(BOUNDARY_OUT)"

@@ -26,25 +26,38 @@ views: $(VIEWS) $(VIEWS_WORK)/lef_readback.txt
 	@echo "views: boundary check on bad models"
 	@$(BOUNDARY_TEST)
 
-# Compare the models' boundary timing with the flat block
+# Compare every boundary arc of the models with the flat block
 # Every mode and corner takes two sessions, the flat block and then a top
-# with the model, and up to BOUNDARY_JOBS pairs run side by side.
+# with the model, and up to BOUNDARY_JOBS pairs run side by side. Each input's
+# setup and hold and each output's setup and hold must agree within
+# BOUNDARY_TOLERANCE ps.
 BOUNDARY_JOBS = 3
 BOUNDARY_TOLERANCE = 5
 # The models fold the capture clock's latency into the reset inputs' setup
 # arcs, so a top that bounds rst_n and apb_presetn with the SDC's
 # set_max_delay -ignore_clock_latency sees them about one clock latency
-# better than the flat block does.
-BOUNDARY_MISSES = reset:input_setup
+# better than the flat block does. The functional SDC bounds scan_in[10]
+# into the apb_pclk domain the same way, and its launch also loses the
+# reference register's latency, so the model sees it far better. A model's
+# input pin carries only a capacitance, so the top's driver sees the pin's
+# inner wire as one lumped load: on the record inputs with the longest inner
+# nets and on scan_in[6], hold reads 5 to 7 ps better on the model than on
+# the flat block at SS, and on s_axis_tdata[150] at FF too (run 30). Those
+# arcs keep 57 ps of hold or more at SS and 34 ps at FF. A miss is listed as
+# [SCOPE:]GROUP:CHECK or [SCOPE:]PORT:CHECK, with a mode, a corner or both
+# (func_slow) as its scope.
+BOUNDARY_MISSES = reset:input_setup func:scan_in[10]:input_setup slow:scan_in[6]:input_hold \
+  s_axis_tdata[150]:input_hold $(foreach bit,128 130 136 138 139 141 143 144 145 146,slow:s_axis_tdata[$(bit)]:input_hold)
 BOUNDARY_CHECK = python3 $(PROJECT_DIR)/flow/check_boundary.py --design $(DESIGN_NAME) --views $(VIEWS_DIR) \
   --odb $(VIEWS_ODB) --constraints $(PROJECT_DIR)/constraints --tech-lef $(firstword $(LEF_FILES)) \
   --slow-libraries "$(call view_libraries,SLOW_LIB_FILES)" --fast-libraries "$(call view_libraries,FAST_LIB_FILES)" \
   --layout-shell "$(LAYOUT_SHELL)" --jobs $(BOUNDARY_JOBS) --tolerance $(BOUNDARY_TOLERANCE) \
-  $(addprefix --listed-miss ,$(BOUNDARY_MISSES))
+  $(foreach miss,$(BOUNDARY_MISSES),--listed-miss '$(miss)')
 
 # Show that the comparison fails on bad models
-# The record inputs' setup arcs raised by 25 ps, and the slow model timed at
-# the fast corner.
+# The record inputs' setup arcs raised by 25 ps, one record input's setup arc
+# raised where it is not the group's worst, the slow model timed at the fast
+# corner, and a model with one record input left out.
 BOUNDARY_TEST = python3 $(PROJECT_DIR)/flow/check_boundary_test.py --design $(DESIGN_NAME) --views $(VIEWS_DIR) \
   --work $(VIEWS_WORK)/boundary_test -- $(BOUNDARY_CHECK) --work $(VIEWS_WORK)/boundary_test
 
