@@ -7,6 +7,8 @@ through it. Each row gives the failing case found in the plan, its severity,
 the fix taken into the specification, and the test or run that covers it.
 A second reading of the plan added rows 9 to 13. A reading of the clock
 gating plan of release 1.2 against the RTL and the flow added rows P1 to P5.
+A reading of the 1.6 GHz plan of release 1.3 against the locked testbench,
+the RTL and the slack profile of release 1.2.1 added rows S1 to S5.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +187,49 @@ gating plan of release 1.2 against the RTL and the flow added rows P1 to P5.
      - Each enable covers every cycle in which its registers can change.
      - The locked testbench run that the specification names for each
        enable term (section Power, Clock gating).
+   * - S1
+     - New front-end stages fail the locked testbench, which models the
+       front end to the cycle: an input stage, a G1 register, a divider
+       stage and a setup stage make the latency register read 41 where the
+       model expects 37.
+     - high
+     - No stage between the record port and the triangle buffer's write.
+       The input register reaches G1 through a head register with a
+       cut-through for an empty buffer.
+     - Every run of the locked testbench, with ``LATENCY`` against its
+       model (the pipeline probe and the sign-off bench of run 30).
+   * - S2
+     - An input register counted in the fill but ahead of a G1 register
+       leaves 65 records between the port and G1, and burst 0 of run
+       ``frontend`` measures the wrong gap.
+     - high
+     - The fill counts the input register, the register files, the held
+       word and the head, so exactly 64 records wait.
+     - Run ``frontend``; the record buffer's unit testbench, whose model
+       checks ``s_axis_tready`` against 64 records held.
+   * - S3
+     - The area plan cannot hold 62%: about 2,000 new scan flops would
+       need 729 um2 against the 468 um2 left.
+     - medium
+     - New registers were counted at trial synthesis (about 500), and the
+       hold repair takes the HB delay cells, which gave back 137 um2 at
+       global route.
+     - Utilization in the floorplan check at trial placement and on the
+       routed layout (runs 28 to 30).
+   * - S4
+     - Paths inside G4 and G5 fail at 0.625 ns, and a G5 stage would make
+       G1 to sort done 19 cycles.
+     - medium
+     - The commit is chosen a cycle ahead from ``block_merge``, the far
+       read decodes the position at G1, and the counts are made earlier.
+       No stage is added.
+     - Signed-off timing at SS; the gather and write model (``make
+       model``, with the broken variant without the merge look-ahead);
+       run ``frontend``.
+   * - S5
+     - A register in the hit merge's retire loop would retire a tile every
+       two cycles and push edge-8 blocks past 1,152 tests.
+     - medium
+     - No stage in the head loop or the bitmap write. The layout closes
+       them by threshold voltage and sizing.
+     - The goal ``edge8_ray_tests``.

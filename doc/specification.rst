@@ -423,6 +423,13 @@ prefers the banks that the next block reads. A committed entry stays as a
 bypass copy of its word until the next merge into its bank replaces it. A
 gather whose bank and word match an entry takes the entry's data.
 
+The commit of each cycle is chosen two cycles ahead and registered, so that
+the bank pins are driven from registers and no choice reads the commit in
+flight. The choice takes the waiting entries and, when a block is in G4,
+that block's merges, which land at G5. The first commit after a merge is
+therefore chosen before the merge lands, and a cycle with a pending entry
+always commits one.
+
 A block leaves G1 at the end of a cycle only if at most four entries are
 pending after that cycle's commit and merge. The port then commits in each
 of the block's cycles G2 to G5, so every older entry is written before the
@@ -437,7 +444,9 @@ Corners at ``cx = 64`` or ``cy = 64`` lie outside the banks and are kept in
 flip-flops: 64 y-edges at ``x = 64`` and 64 x-edges at ``y = 64`` for each
 corner layer, each vertex written through its own clock gate, and one
 z-edge register for each of the two far faces. A far z-edge lives only
-within one block layer and is read by the next block on that face.
+within one block layer and is read by the next block on that face. G1
+decodes the block position one-hot, so the far read and the far writes
+select their register with one AND-OR level.
 
 Ray test
 --------
@@ -742,32 +751,52 @@ G4 and G5          ``block_bx`` into ``far_read``, the write       58.8, 73.9,  
 Write port         ``bank_we`` into ``pending_low`` and the next   58.9, 61.5    The commit choice is computed a cycle ahead
                    commit's address                                              from ``block_merge``, so the first commit
                                                                                  after a 12-vertex merge is not lost.
-Assembly           the divider's remainder stages, the             33.7 to 61.3  Work moves between the ten existing stages,
-                   magnitude, reciprocal and centroid products                   and the divider and products are restructured.
-Sort and setup     the rank compare, the edge products             72.5, 50.6    As for the assembly.
-Ray lanes          the depth sum, the coefficient products         26.5, 38.4    Retimed inside the existing stages.
+Assembly           the divider's remainder stages, the             33.7 to 61.3  Threshold voltage and sizing in the layout.
+                   magnitude, reciprocal and centroid products                   A restructured divider met the trial's stage
+                                                                                 depth but cost about 90 um2, which the core
+                                                                                 does not have, and was not taken.
+Sort and setup     the rank compare, the edge products             72.5, 50.6    Threshold voltage and sizing in the layout.
+Ray lanes          the depth sum, the coefficient products         26.5, 38.4    Threshold voltage and sizing in the layout.
+                                                                                 No lane stage is added.
 Hit merge, bitmap  the queue head's retire loop, the write mask    78.1, 85.6    No stage, because a register in the head's
                                                                                  loop would retire a tile every two cycles.
                                                                                  Threshold voltage and sizing close them.
 Point output       ``m_axis_tready`` into ``m_axis_tvalid`` and    29.1          A port register and one skid entry.
                    the entry count                                               ``m_axis_tready`` reaches only their load
                                                                                  enables, never a clock gate's enable, and
-                                                                                 every point-port output leaves from a flop.
+                                                                                 every point-port output leaves from a flop
+                                                                                 through one inverter (SDFH has only QN). The
+                                                                                 registers take their clock through one more
+                                                                                 buffer, which moves about 15 ps from the
+                                                                                 outputs to the ready.
 =================  ==============================================  ============  ==============================================
 
 Run 25 timed release 1.2.1's RTL at 0.625 ns through placement and the
 clock tree, with scan flops, clock gates, derates and uncertainty in. The
 flow's own sizing and threshold choice left 889 failing endpoints, worst
--29.9 ps, and the hit merge and bitmap met with 14 ps to spare. Its table
-by stage boundary sets the work in the assembly, the triangle setup, the
-coefficient unit and the lanes.
+-29.9 ps, and the hit merge and bitmap met with 14 ps to spare. With the
+front-end changes the global route of run 30 met setup at SS (+0.6 ps),
+and the arithmetic units no longer held its worst paths.
+
+The ready of the point port leaves the narrowest window of the block. Its
+setup at SS runs through the buffer tree to the 219 port registers, and
+the views' model constraints, which drive the port ideally, time its
+hold at FF from the register mean with no input delay. A clock buffer
+moves both checks by about the same amount (20 ps at FF, 28 ps at SS),
+while a hold cell costs about twice its FF delay at SS, so neither closes
+one check without opening the other. In run 30 setup meets and the models'
+hold misses by 7.1 ps at FF. The miss is listed in ``signoff/pending``.
 
 The core holds at most 15,768 um2 of cells and taps at 62%. Release 1.2.1
 used 15,300 um2, which leaves 468 um2, or about 1,280 SDFHx1 flops
 (0.3645 um2 each) with no upsizing. Each new register is counted by unit at
 trial synthesis against this budget, the head register keeps only the
 fields that G1 reads, and area is taken back from cells off the critical
-paths where the count runs over.
+paths where the count runs over. Release 1.3 adds 480 registers (21,771
+against 21,291). The hold cells, which mostly pad the macros' 50 ps input
+hold, are the largest share of the remaining growth, so hold repair may use
+the kit's HB delay cells, which give more delay for their area than
+buffers. The global route of run 30 measured 15,695 um2 of cells and taps.
 
 Floorplan
 ---------
@@ -930,8 +959,8 @@ edge bank ``clk`` (24)         ``ce``        gather hub register ``bank_ce``    
 triangle buffer ``clk`` (2)    ``ce``        write or read handshake of the cycle  3.4%
 bitmap ``rclk`` and ``wclk``   ``ren`` or    point scan register ``scan_ren``,     8.5% (2)
 (8, one gate each)             ``wen``       hit merge ``bank_wen`` or an erase
-record buffer ``rclk`` (4)     ``ren``       head change (see below)               1.3%
-record buffer ``wclk`` (4)     ``wen``       accepted beat                         1.3%
+record buffer ``rclk`` (4)     ``ren``       read ahead of the next head           1.2%
+record buffer ``wclk`` (4)     ``wen``       record stored behind the head         1.3%
 =============================  ============  ====================================  ================
 
 (1) Share of the cycles of run ``workload``, from the activity probe
@@ -952,15 +981,14 @@ edge bank writes (gate on ``ce && !we``)          10 runs, all but ``e16`` and `
 triangle buffer reads, or writes                  all 12 runs
 bitmap reads (``rclk`` never clocked)             all 12 runs
 bitmap hit writes, or erases                      all 12 runs
-record head read into an empty buffer             all 12 runs
-record read after a take                          none; the record buffer's unit testbench fails
-record writes (``wclk``)                          not tried
+record reads and writes (release 1.3 buffer)      not tried
 ================================================  ===================================================
 
-Without the read after a take the next head is read one cycle later, when
-``rec_valid`` is seen low, and no locked run shows that cycle at the ports.
-The record buffer's unit testbench checks that a take with a record behind
-the head presents that record in the next cycle.
+The record buffer's unit testbench checks that a record accepted into an
+empty buffer is presented two cycles later, and that a record behind the
+head is presented within two cycles of a take. It fails on copies of the
+buffer without the cut-through and with the head three cycles after a
+take.
 
 A macro's output changes only on a clock edge, as in the kit's timing view,
 whose only arc to the read data is from the rising clock. A gated clock
@@ -969,13 +997,16 @@ The read and write timing of every macro is unchanged, because the gate
 passes the same edge in an access cycle, and the write-path bypass of the
 gather and the reads delayed to G4 see the same data in the same cycles.
 
-The record buffer used to read its head in every cycle while it held a
-record, because an idle read cycle leaves the macro output unknown. It now
-reads the head only when the head changes: after a take with a record
-behind the head, and in the cycle after a record enters an empty buffer.
-``rec_valid`` stays high until the take, and the output holds the head
-because ``rclk`` has no edge in between. The edge store's record path
-depends on that hold.
+The record buffer takes each accepted record into an input register at the
+west edge, so the record port reaches only flops. A record that finds the
+buffer empty passes from the input register straight into the head
+register, which G1 reads, and is valid two cycles after acceptance. Any
+other record is written into the register files and read ahead into the
+macro output as soon as the files hold it, so a take loads the next head
+from that held word. The register files store only the 166 bits that the
+design reads (the position, the slots, the residual and the stamp). The
+fill counts the input register, the files, the held word and the head, so
+exactly 64 records wait between the port and G1.
 
 A bitmap bank's two pins share one gate. A scan reads a word and clears it
 in the same cycle, and the read must return the old word. The macro does so
@@ -1077,11 +1108,21 @@ every cycle as on the free clock. None of them has a reset.
      - ``start``, for that half
      - all 12, and ``far`` and ``degenerate``
      - 0.63%
-   * - point scan output entries (2)
-     - 192 each
-     - a beat, at the entry's write slot
-     - all 12, and 7 runs (4)
-     - 3.05%
+   * - point port register
+     - 192
+     - a beat, or a full skid entry
+     - not tried
+     - 6.04%
+   * - point scan skid entry
+     - 217
+     - a beat while the port register is full
+     - not tried
+     - 3.00%
+   * - record buffer head register
+     - 166
+     - a held word or a record in the input register
+     - not tried
+     - 71.77%
    * - ray array word 0
      - 163
      - ``pop_word``, or the first word
@@ -1107,8 +1148,8 @@ every cycle as on the free clock. None of them has a reset.
 clock (``make gate-probe``). (2) ``backpressure`` (both seeds), ``far``,
 ``degenerate``, ``reset_apb`` and ``apb``. (3) The G3 term: all but ``e16``
 and ``reset_min``. The G4 term: ``backpressure`` (both seeds), ``far``,
-``reset_apb`` and ``random``. (4) ``backpressure`` (both seeds), ``far``,
-``e16``, ``degenerate``, ``frontend`` and ``reset_apb``.
+``reset_apb`` and ``random``. The gates of release 1.3's port registers and
+head register were not taken out in a copy of the RTL.
 
 Word 1 and set 2 of the ray array are read only while they hold a queued
 entry, so they load only when a new word or set arrives: a pop would write

@@ -351,3 +351,53 @@ own beside this table.
      -
      -
      - 78,668 (synthesis)
+   * - 26
+     - front-end RTL, 6
+     - 309.42 x 154.71
+     - clock tree
+     - -69.9
+     - -21,684
+     - 15.0 (fast)
+     -
+     -
+     - 80,734 (synthesis)
+   * - 27
+     - 26 with scan and ready fixes, 6
+     - 309.42 x 154.71
+     - clock tree
+     - -24.1
+     - -4,432
+     - 15.0 (fast)
+     -
+     -
+     -
+   * - 28
+     - edge store look-ahead, 6
+     - 309.42 x 154.71
+     - global route
+     - -11.6
+     - -577
+     - 11.8 (fast)
+     - 14
+     -
+     -
+   * - 29
+     - 28 with HB hold cells, 6
+     - 309.42 x 154.71
+     - global route (and diagnostic route)
+     - -10.1
+     - -612
+     - 11.0 (fast)
+     - 18
+     - 0
+     -
+   * - 30
+     - 29 with point port clock delay, 6
+     - 309.42 x 154.71
+     - global route
+     - +1.4
+     - 0
+     - 18.5 (fast)
+     - 6
+     -
+     -
