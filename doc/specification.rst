@@ -765,10 +765,10 @@ Point output       ``m_axis_tready`` into ``m_axis_tvalid`` and    29.1         
                    the entry count                                               ``m_axis_tready`` reaches only their load
                                                                                  enables, never a clock gate's enable, and
                                                                                  every point-port output leaves from a flop
-                                                                                 through one inverter (SDFH has only QN). The
-                                                                                 registers take their clock through one more
-                                                                                 buffer, which moves about 15 ps from the
-                                                                                 outputs to the ready.
+                                                                                 through one inverter (SDFH has only QN).
+                                                                                 Each register has two kept next states, one
+                                                                                 for ready high and one for ready low, so the
+                                                                                 ready is one select deep at its data input.
 =================  ==============================================  ============  ==============================================
 
 Run 25 timed release 1.2.1's RTL at 0.625 ns through placement and the

@@ -504,16 +504,25 @@ module point_scan (
   assign queue_full = skid_valid;
   assign slice_load = beat_valid || skid_valid;
 
+  // Each register behind the port has two next states, one for ready high and one for ready low,
+  // and ready picks between them at its data input. The next states come from registers and are
+  // kept as nets, so that synthesis leaves ready one select deep instead of folding it into the
+  // reset, the load enable and the skid choice. Ready arrives late and must reach 219 registers
+  // within the cycle, while its shortest path must still meet hold with an ideal driver.
+  (* keep *) logic valid_if_ready;
+  (* keep *) logic valid_if_stall;
+  (* keep *) logic skid_if_stall;
+  (* keep *) logic sent_if_ready;
+
+  assign valid_if_ready = !rst && (skid_valid || beat_valid);
+  assign valid_if_stall = !rst && (m_axis_tvalid || beat_valid);
+  assign skid_if_stall = !rst && (skid_valid || (beat_valid && m_axis_tvalid));
+  assign sent_if_ready = !rst && m_axis_tvalid && m_axis_tlast;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      m_axis_tvalid <= 1'b0;
-      skid_valid <= 1'b0;
-      block_sent <= 1'b0;
-    end else begin
-      m_axis_tvalid <= m_axis_tready ? (skid_valid || beat_valid) : (m_axis_tvalid || beat_valid);
-      skid_valid <= m_axis_tready ? 1'b0 : (skid_valid || (beat_valid && m_axis_tvalid));
-      block_sent <= m_axis_tready ? (m_axis_tvalid && m_axis_tlast) : 1'b0;
-    end
+    m_axis_tvalid <= m_axis_tready ? valid_if_ready : valid_if_stall;
+    skid_valid <= m_axis_tready ? 1'b0 : skid_if_stall;
+    block_sent <= m_axis_tready ? sent_if_ready : 1'b0;
   end
 
   // Copy each beat that arrives behind a port beat. The copy counts only when ready is low.
@@ -534,21 +543,23 @@ module point_scan (
 
   // Refill the port register, from the skid entry first. The gate opens on a beat or a full skid
   // entry, and ready picks the value inside the gated clock because it must not reach a gate enable.
-  // Both candidates come from registers, so that the late ready only selects between them.
-  logic [191:0] ready_data;
-  logic [191:0] stall_data;
-  logic [23:0]  ready_keep;
-  logic [23:0]  stall_keep;
-  logic         ready_last;
-  logic         stall_last;
-  logic         port_clock;
+  // Both candidates come from registers, so that the late ready only selects between them. The
+  // keep and last registers run on the free clock, so their reset and load enable go into both
+  // candidates.
+  (* keep *) logic [191:0] data_if_ready;
+  (* keep *) logic [191:0] data_if_stall;
+  (* keep *) logic [23:0]  keep_if_ready;
+  (* keep *) logic [23:0]  keep_if_stall;
+  (* keep *) logic         last_if_ready;
+  (* keep *) logic         last_if_stall;
+  logic                    port_clock;
 
-  assign ready_data = skid_valid ? skid_data : beat_data;
-  assign ready_keep = skid_valid ? skid_keep : beat_keep;
-  assign ready_last = skid_valid ? skid_last : beat_last;
-  assign stall_data = m_axis_tvalid ? m_axis_tdata : beat_data;
-  assign stall_keep = m_axis_tvalid ? m_axis_tkeep : beat_keep;
-  assign stall_last = m_axis_tvalid ? m_axis_tlast : beat_last;
+  assign data_if_ready = skid_valid ? skid_data : beat_data;
+  assign data_if_stall = m_axis_tvalid ? m_axis_tdata : beat_data;
+  assign keep_if_ready = rst ? '0 : !slice_load ? m_axis_tkeep : skid_valid ? skid_keep : beat_keep;
+  assign keep_if_stall = rst ? '0 : !slice_load || m_axis_tvalid ? m_axis_tkeep : beat_keep;
+  assign last_if_ready = rst ? 1'b0 : !slice_load ? m_axis_tlast : skid_valid ? skid_last : beat_last;
+  assign last_if_stall = rst ? 1'b0 : !slice_load || m_axis_tvalid ? m_axis_tlast : beat_last;
 
   clock_gate u_port_gate (
     .clk         (clk),
@@ -558,17 +569,12 @@ module point_scan (
   );
 
   always_ff @(posedge port_clock) begin
-    m_axis_tdata <= m_axis_tready ? ready_data : stall_data;
+    m_axis_tdata <= m_axis_tready ? data_if_ready : data_if_stall;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      m_axis_tkeep <= '0;
-      m_axis_tlast <= 1'b0;
-    end else if (slice_load) begin
-      m_axis_tkeep <= m_axis_tready ? ready_keep : stall_keep;
-      m_axis_tlast <= m_axis_tready ? ready_last : stall_last;
-    end
+    m_axis_tkeep <= m_axis_tready ? keep_if_ready : keep_if_stall;
+    m_axis_tlast <= m_axis_tready ? last_if_ready : last_if_stall;
   end
 
   assign idle = full_pending == '0 && !read_active && !scan_ren && !fetch_valid && !word_valid
