@@ -86,9 +86,9 @@ export CTS_GATE_REACH = 80
 export CTS_GATE_WIRE_DELAY = 0.1
 export CTS_GATE_PASSES = 3
 export CTS_GATE_STEP = 2
-# The point port registers take their clock through one more buffer, so
-# that the late m_axis_tready meets their load enables.
-export CTS_POINT_PORT_DELAY_CELL = BUFx4f_ASAP7_75t_L
+# A cell named here delays the point port registers' clock (BUFx4f_ASAP7_75t_L
+# in run 30). The ready is one select deep at those registers, so none is named.
+export CTS_POINT_PORT_DELAY_CELL =
 export HOLD_SLACK_MARGIN = 5
 export SHIFT_HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
@@ -98,8 +98,11 @@ export SETUP_SLACK_MARGIN = 0
 # constraints, to these margins on the sign-off extraction. The flow reads
 # setup no better than sign-off, and hold up to 3.9 ps better on port paths
 # (run 22). Hold keeps 6 ps at sign-off on top of that, because a block's
-# hold reads 4 to 6 ps worse in a chip's flat timing than alone.
-export ECO_SETUP_MARGIN = 0
+# hold reads 4 to 6 ps worse in a chip's flat timing than alone. The ECO
+# loads both corners and counts the port budgets from a register near the
+# mean at both, and sign-off from one at each corner's mean; the two read
+# the point port's ready up to 1.2 ps apart in run 34, so setup keeps 3 ps.
+export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 10
 export ECO_ROUNDS = 3
 

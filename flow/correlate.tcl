@@ -8,9 +8,9 @@ file mkdir $out_dir
 # Time as the post-route ECO does
 source $::env(FLOW_DIR)/routed_timing.tcl
 read_routed_modes $out_dir
-foreach scene [sta::scenes] {
-  read_spef -corner [$scene name] $::env(CORRELATE_SPEF)
-}
+read_scene_parasitics $::env(CORRELATE_SPEF)
+refresh_port_budgets
+read_scene_parasitics $::env(CORRELATE_SPEF)
 
 # Find a path's start as an object
 # A register starts at its clock pin, so it is named by its instance.

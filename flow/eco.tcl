@@ -133,6 +133,9 @@ while {$rounds < $::env(ECO_ROUNDS) && [llength [short_scenes $current $setup_ma
   puts "eco: round $rounds, setup repair $repair_setup, hold repair $repair_hold"
 
   # Repair setup, then hold
+  # The hold repair keeps the setup margin, so that the point port's ready,
+  # whose shortest paths bind hold in the model modes and whose longest bind
+  # setup at SS, is padded only where setup has room.
   set cells_before [cell_records $block]
   set pins_before [net_pins $block]
   global_route -start_incremental
@@ -141,7 +144,7 @@ while {$rounds < $::env(ECO_ROUNDS) && [llength [short_scenes $current $setup_ma
   }
   if {$repair_hold} {
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-    repair_timing -hold -hold_margin $hold_margin -verbose {*}$repair_args
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose {*}$repair_args
     set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
   }
 

@@ -172,26 +172,28 @@ source $::env(FLOW_DIR)/balance_gates.tcl
 balance_clock_gates [lmap entry $::macro_clock_gates {$block findInst [lindex $entry 0]}] {slow fast} \
   $::env(CTS_GATE_REACH) $::env(CTS_GATE_WIRE_DELAY) $::env(CTS_GATE_PASSES) $::env(CTS_GATE_STEP)
 
-# Delay the point port registers' clock
+# Delay the point port registers' clock, where a cell is named
 # m_axis_tready arrives 355 ps into the cycle and must reach the load
-# enables of the 219 registers behind the port, while the port's outputs,
-# launched by the same registers, had 29 ps to spare at global route
-# (run 29). One buffer on their clock moves about 15 ps from the outputs to
-# the ready. The data registers take it at their clock gate's input, the
-# others on their leaf nets. The registers stay within the sign-off bound of
-# 30 ps around the register mean.
+# enables of the 219 registers behind the port. Run 30 delayed their clock by
+# one BUFx4f, which met the ready's setup at SS by 6 ps but left the views'
+# model constraints 8.4 ps short of hold at FF, because the same buffer
+# delays the capture at FF. The ready is now one select deep at each of the
+# registers, and their clock is not delayed. A named cell goes in at the data
+# registers' clock gate input and on the leaf nets of the others.
 set delay_cell $::env(CTS_POINT_PORT_DELAY_CELL)
-set delayed_pins [get_pins u_point_scan.u_port_gate.u_icg/CLK]
-foreach pattern {m_axis_tkeep* m_axis_tlast* m_axis_tvalid* skid_valid* block_sent*} {
-  set delayed_pins [concat $delayed_pins [get_pins u_point_scan.$pattern/CLK]]
-}
-set pins_by_net [dict create]
-foreach pin $delayed_pins {
-  dict lappend pins_by_net [get_full_name [get_nets -of_objects $pin]] $pin
-}
-dict for {net_name pins} $pins_by_net {
-  insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name point_port_clock -net_name point_port_clock
-  puts "post_cts: [llength $pins] point port clock pins on $net_name delayed by $delay_cell"
+if {$delay_cell ne ""} {
+  set delayed_pins [get_pins u_point_scan.u_port_gate.u_icg/CLK]
+  foreach pattern {m_axis_tkeep* m_axis_tlast* m_axis_tvalid* skid_valid* block_sent*} {
+    set delayed_pins [concat $delayed_pins [get_pins u_point_scan.$pattern/CLK]]
+  }
+  set pins_by_net [dict create]
+  foreach pin $delayed_pins {
+    dict lappend pins_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net_name pins} $pins_by_net {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name point_port_clock -net_name point_port_clock
+    puts "post_cts: [llength $pins] point port clock pins on $net_name delayed by $delay_cell"
+  }
 }
 estimate_parasitics -placement
 

@@ -11,6 +11,7 @@ proc read_routed_modes {out_dir} {
   set_mode func
   source $::env(CTS_SDC_FILE)
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set ::routed_mode_sdcs [list shift $::env(SHIFT_SDC_FILE)]
   define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
   define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
   foreach {mode sdc} [list func $::env(CTS_SDC_FILE) shift $::env(SHIFT_SDC_FILE)] {
@@ -26,8 +27,29 @@ proc read_routed_modes {out_dir} {
     close $target
     read_sdc -mode ${mode}_model $model_sdc
     define_scene ${mode}_model_fast -mode ${mode}_model -liberty $::env(FAST_LIB_FILES)
+    lappend ::routed_mode_sdcs ${mode}_model $model_sdc
   }
   set_mode func
+}
+
+# Count the port budgets from the extracted clock arrivals
+# The SDC sets each port's delay from the register that stands at the mean
+# clock arrival when it is read, so a session that reads it before the
+# parasitics counts from a register chosen on other wires. Sign-off reads
+# the parasitics first. In run 33 the final report so counted the point
+# port's ready 17 ps worse than sign-off, and the ECO 3.7 ps better. Every
+# mode's constraints are therefore read again once the extraction is in.
+proc refresh_port_budgets {} {
+  set ::clock_tree_built 1
+  set_mode func
+  source $::env(CTS_SDC_FILE)
+  if {[info exists ::routed_mode_sdcs]} {
+    foreach {mode sdc} $::routed_mode_sdcs {
+      read_sdc -mode $mode $sdc
+    }
+  }
+  set_mode func
+  puts "refresh_port_budgets: constraints read again on the extracted clock arrivals"
 }
 
 # Extract the routed wires for every scene
@@ -51,6 +73,16 @@ proc read_routed_parasitics {spef} {
   }
   file delete $def
   puts "read_routed_parasitics: extracted in [expr {[clock seconds] - $started}] s"
+  read_scene_parasitics $spef
+  refresh_port_budgets
+  read_scene_parasitics $spef
+}
+
+# Read a SPEF into every scene
+# It is read again after the constraints, because a load that the SDC sets
+# after an arrival was asked for is timed wrongly until the SPEF is read
+# again.
+proc read_scene_parasitics {spef} {
   foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $spef
   }

@@ -71,6 +71,10 @@ switch $view {
     read_db $::env(VIEW_ODB)
 
     # Constrain as after the tree
+    # The parasitics come first, as in sign-off, so that the port budgets
+    # count from the register at the extracted mean clock arrival, and again
+    # after the SDC, whose output loads are timed only once it is read again.
+    read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     read_spef $::env(VIEW_SPEF)
