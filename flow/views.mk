@@ -17,14 +17,39 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _lvs.v .spef _func.
 VIEWS_THREADS = 4
 $(VIEWS) $(VIEWS_WORK)/lef_readback.txt views views-test: private LAYOUT_THREADS = $(VIEWS_THREADS)
 
-.PHONY: views views-test
+.PHONY: views views-test views-hold
 
 views: $(VIEWS) $(VIEWS_WORK)/lef_readback.txt
 	python3 $(PROJECT_DIR)/flow/check_views.py --design $(PROJECT_DIR)/design.json --views $(VIEWS_DIR)
+	@echo "views: hold of the fast models' sessions"
+	@$(call check_model_hold,$(VIEWS_WORK))
 	@echo "views: boundary timing of the models"
 	@$(BOUNDARY_CHECK) --work $(VIEWS_WORK)/boundary
 	@echo "views: boundary check on bad models"
 	@$(BOUNDARY_TEST)
+
+# Hold the models' sessions at FF to hold slack 0
+# Each fast model session times the whole block with the inputs driven
+# ideally, as a top that drives the model's pins ideally will time it, and
+# prints its worst hold slack. A negative slack fails unless signoff/pending
+# lists the own key model_hold. A missing or unreadable line fails.
+define check_model_hold
+for mode in $(VIEW_MODES); do \
+  log=$(1)/lib_$${mode}_fast.log; \
+  hold=$$(sed -n "s/^views: $$mode fast setup slack .* ps, hold slack \(-\{0,1\}[0-9][0-9.]*\) ps$$/\1/p" $$log 2>/dev/null); \
+  test -n "$$hold" || { echo "views: FAIL no hold slack of the $$mode fast model session in $$log"; exit 1; }; \
+  if awk "BEGIN {exit !($$hold < 0)}"; then \
+    if grep -q '^model_hold' $(PENDING) 2>/dev/null; then \
+      echo "views: $$mode model hold at FF $$hold ps, listed in signoff/pending as model_hold"; \
+    else echo "views: FAIL $$mode model hold at FF $$hold ps, not listed in signoff/pending"; exit 1; fi; \
+  else echo "views: $$mode model hold at FF $$hold ps"; fi; \
+done
+endef
+
+# Run the same check on the sessions' logs in VIEWS_HOLD_DIR alone
+VIEWS_HOLD_DIR = $(VIEWS_WORK)
+views-hold:
+	@$(call check_model_hold,$(VIEWS_HOLD_DIR))
 
 # Compare every boundary arc of the models with the flat block
 # Every mode and corner takes two sessions, the flat block and then a top
