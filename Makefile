@@ -75,7 +75,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # Placement
 PLACE_DIR := $(BUILD)/place
-PLACE_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl place_report.tcl stage_timing.tcl save_images.tcl)
+PLACE_INPUTS = $(FLOW_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl macro_ties.tcl place_report.tcl stage_timing.tcl save_images.tcl)
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.done FORCE
 	$(call content_stamp,$(PLACE_INPUTS) $(RESULTS)/2_floorplan.odb)

@@ -56,6 +56,10 @@ export SCAN_CHAINS = 16
 export SCAN_END_EXCLUDE = *stage_first* *stage_second* u_apb_regs.* u_apb_reset_sync.*
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+# Constant macro inputs within this span along the macro edge, in um, share
+# one tie cell, up to this many a cell.
+export MACRO_TIE_SPAN = 1.5
+export MACRO_TIE_FANOUT = 8
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # Routing layers

@@ -1,5 +1,9 @@
 # Setup repair after placement
 
+# Let neighbouring constant macro inputs share tie cells
+# The resizer has just given every constant input a tie cell of its own.
+source $::env(FLOW_DIR)/macro_ties.tcl
+
 # Buffer the inputs that port buffering left out
 # Port buffering left scan_in[11] driving its first scan flop straight from
 # the pin. Inverters count as buffers here, since the chains invert.
