@@ -145,7 +145,7 @@ ECO_DIR := $(BUILD)/eco
 PRE_ECO_ODB := $(RESULTS)/5_2_route_pre_eco.odb
 ECO_SETTINGS = setup_margin=$(ECO_SETUP_MARGIN) hold_margin=$(ECO_HOLD_MARGIN) repair_args=$(LAYOUT_ECO_REPAIR_ARGS)
 ECO_INPUTS = $(FLOW_SETTINGS) $(FUNC_SDC) $(PROJECT_DIR)/constraints/trisoup_recon_shift.sdc \
-  $(addprefix $(PROJECT_DIR)/flow/,eco.tcl routed_timing.tcl extract_rc.tcl global_route.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,eco.tcl balance_ready.tcl routed_timing.tcl extract_rc.tcl global_route.tcl)
 
 $(STAMPS)/eco.sha: $(STAMPS)/route.done FORCE
 	@mkdir -p $(ECO_DIR)

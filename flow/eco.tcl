@@ -77,6 +77,23 @@ foreach {name values} $before {
 # Decide what fails
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Open the report
+set report [open $out_dir/eco.rpt w]
+puts $report "ECO on $::env(ECO_INPUT)"
+puts $report [format "margins: setup %s ps, hold %s ps (every scene)" $setup_margin $hold_margin]
+
+# Balance the point port's ready by its input buffer's flavour
+source $::env(FLOW_DIR)/balance_ready.tcl
+puts $report "ready input buffer:"
+set balanced [balance_ready {slow} {func_model_fast shift_model_fast} $setup_margin $report]
+if {$balanced} {
+  set before [scene_slacks]
+  foreach {name values} $before {
+    lassign $values setup_wns setup_tns hold_wns hold_tns
+    puts [format "eco: balanced %-16s setup %7.1f ps  hold %7.1f ps" $name $setup_wns $hold_wns]
+  }
+}
 proc short_scenes {slacks setup_margin hold_margin} {
   set short {}
   foreach {name values} $slacks {
@@ -88,13 +105,8 @@ proc short_scenes {slacks setup_margin hold_margin} {
   return $short
 }
 
-# Open the report
-set report [open $out_dir/eco.rpt w]
-puts $report "ECO on $::env(ECO_INPUT)"
-puts $report [format "margins: setup %s ps, hold %s ps (every scene)" $setup_margin $hold_margin]
-
 # Pass an untouched layout on
-if {![llength [short_scenes $before $setup_margin $hold_margin]]} {
+if {!$balanced && ![llength [short_scenes $before $setup_margin $hold_margin]]} {
   puts $report "status: no change (every scene meets its margins), database copied unchanged"
   puts $report ""
   write_slack_table $report $before {}
