@@ -544,8 +544,8 @@ module point_scan (
   // Refill the port register, from the skid entry first. The gate opens on a beat or a full skid
   // entry, and ready picks the value inside the gated clock because it must not reach a gate enable.
   // Both candidates come from registers, so that the late ready only selects between them. The
-  // keep and last registers run on the free clock, so their reset and load enable go into both
-  // candidates.
+  // keep and last registers share the data registers' gate, so that all 217 take their clock from
+  // one branch; the gate also opens in reset, which clears keep and last.
   (* keep *) logic [191:0] data_if_ready;
   (* keep *) logic [191:0] data_if_stall;
   (* keep *) logic [23:0]  keep_if_ready;
@@ -556,23 +556,20 @@ module point_scan (
 
   assign data_if_ready = skid_valid ? skid_data : beat_data;
   assign data_if_stall = m_axis_tvalid ? m_axis_tdata : beat_data;
-  assign keep_if_ready = rst ? '0 : !slice_load ? m_axis_tkeep : skid_valid ? skid_keep : beat_keep;
-  assign keep_if_stall = rst ? '0 : !slice_load || m_axis_tvalid ? m_axis_tkeep : beat_keep;
-  assign last_if_ready = rst ? 1'b0 : !slice_load ? m_axis_tlast : skid_valid ? skid_last : beat_last;
-  assign last_if_stall = rst ? 1'b0 : !slice_load || m_axis_tvalid ? m_axis_tlast : beat_last;
+  assign keep_if_ready = rst ? '0 : skid_valid ? skid_keep : beat_keep;
+  assign keep_if_stall = rst ? '0 : m_axis_tvalid ? m_axis_tkeep : beat_keep;
+  assign last_if_ready = rst ? 1'b0 : skid_valid ? skid_last : beat_last;
+  assign last_if_stall = rst ? 1'b0 : m_axis_tvalid ? m_axis_tlast : beat_last;
 
   clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (slice_load),
+    .enable      (slice_load || rst),
     .test_enable (test_enable),
     .gated_clk   (port_clock)
   );
 
   always_ff @(posedge port_clock) begin
     m_axis_tdata <= m_axis_tready ? data_if_ready : data_if_stall;
-  end
-
-  always_ff @(posedge clk) begin
     m_axis_tkeep <= m_axis_tready ? keep_if_ready : keep_if_stall;
     m_axis_tlast <= m_axis_tready ? last_if_ready : last_if_stall;
   end
