@@ -7,15 +7,17 @@
 # repair, which adds whole cells, stopped with 0.75 ps of model hold while
 # the same paths kept 11 ps of setup (run 34).
 #
-# Two cells move these checks in small steps without new wires: the ready's
-# input buffer, which drives nothing else, and the clock gate of the port's
-# data registers, whose flavour moves their clock at both corners. Each pair
-# of flavours is timed here, and the pair is kept whose worst figure is the
-# largest, of the ready's setup at SS and the port outputs' setup at SS, less
-# the setup margin, twice the ready's and the outputs' model hold at FF, and
-# the worst setup at SS less the margin. Pairs within 0.5 ps of each other
-# on that figure go by the ready's setup less the margin plus twice its hold.
-# Flavours share one footprint, so the routed wires stay.
+# Two cells move every ready path by small steps without new wires: the
+# ready's input buffer, which drives nothing else, and the clock gate of the
+# port registers, whose flavour moves their clock at both corners. Each pair
+# of their flavours is timed, and the pair is kept that leaves the ready's
+# and the outputs' setup at SS and the worst setup at SS within the setup
+# margin, and of those the one with the most model hold at FF on the ready
+# and the outputs (within 0.2 ps, the one with more setup room). In run 37
+# an earlier rule, which traded twice the hold against the setup, broke
+# setup to gain 2.2 ps of hold; in run 38 slower flavours of the cells
+# before the short registers took the setup that the hold repair needed and
+# left the hold 3 ps worse. Flavours share one footprint, so no wire moves.
 
 proc scene_path_slack {scenes delay args} {
   set worst ""
@@ -30,6 +32,20 @@ proc scene_path_slack {scenes delay args} {
     }
   }
   return $worst
+}
+
+# Compare two keys of {setup shortfall, hold, setup room}: the smaller
+# shortfall of setup wins, then the hold by more than 0.2 ps, then the room.
+proc better {key than} {
+  lassign $key short hold room
+  lassign $than other_short other_hold other_room
+  if {$short != $other_short} {
+    return [expr {$short > $other_short}]
+  }
+  if {abs($hold - $other_hold) > 0.2} {
+    return [expr {$hold > $other_hold}]
+  }
+  return [expr {$room > $other_room}]
 }
 
 proc flavour_stem {instance} {
@@ -73,16 +89,16 @@ proc balance_ready {setup_scenes hold_scenes setup_margin report} {
       set output_setup [scene_path_slack $setup_scenes max {*}$outputs]
       set output_hold [scene_path_slack $hold_scenes min {*}$outputs]
       set worst_setup [tcl::mathfunc::min {*}[lmap scene $setup_scenes {worst_slack -max -scene $scene}]]
-      set own [expr {min($ready_setup - $setup_margin, 2.0 * $ready_hold)}]
-      set score [expr {min($own, $output_setup - $setup_margin, 2.0 * $output_hold, $worst_setup - $setup_margin)}]
+      set setup_room [expr {min($ready_setup, $output_setup, $worst_setup) - $setup_margin}]
+      set hold_room [expr {min($ready_hold, $output_hold)}]
       set line [format "  %-22s %-18s ready setup %6.1f hold %5.1f, outputs setup %6.1f hold %5.1f, worst setup %6.1f ps" \
         $buffer_stem$buffer_flavour $gate_stem$gate_flavour $ready_setup $ready_hold $output_setup $output_hold $worst_setup]
       puts $report $line
       puts "balance_ready:[string range $line 1 end]"
-      set total [expr {$ready_setup - $setup_margin + 2.0 * $ready_hold}]
-      if {$best eq "" || $score > [lindex $best 1] + 0.5
-          || ($score > [lindex $best 1] - 0.5 && $total > [lindex $best 2])} {
-        set best [list $masters $score $total]
+      # Keep setup at its margin first, then take the most hold
+      set key [list [expr {min($setup_room, 0.0)}] $hold_room $setup_room]
+      if {$best eq "" || [better $key [lindex $best 1]]} {
+        set best [list $masters $key]
       }
     }
   }

@@ -83,9 +83,9 @@ set report [open $out_dir/eco.rpt w]
 puts $report "ECO on $::env(ECO_INPUT)"
 puts $report [format "margins: setup %s ps, hold %s ps (every scene)" $setup_margin $hold_margin]
 
-# Balance the point port's ready by its input buffer's flavour
+# Balance the point port's ready by two cells' flavours
 source $::env(FLOW_DIR)/balance_ready.tcl
-puts $report "ready input buffer:"
+puts $report "ready input buffer and port clock gate:"
 set balanced [balance_ready {slow} {func_model_fast shift_model_fast} $setup_margin $report]
 if {$balanced} {
   set before [scene_slacks]
