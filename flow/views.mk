@@ -61,18 +61,15 @@ BOUNDARY_TOLERANCE = 5
 # The models fold the capture clock's latency into the reset inputs' setup
 # arcs, so a top that bounds rst_n and apb_presetn with the SDC's
 # set_max_delay -ignore_clock_latency sees them about one clock latency
-# better than the flat block does. The functional SDC bounds scan_in[10]
-# into the apb_pclk domain the same way, and its launch also loses the
-# reference register's latency, so the model sees it far better. A model's
-# input pin carries only a capacitance, so the top's driver sees the pin's
-# inner wire as one lumped load: on the record inputs with the longest inner
-# nets and on scan_in[6], hold reads 5 to 7 ps better on the model than on
-# the flat block at SS, and on s_axis_tdata[150] at FF too (run 30). Those
-# arcs keep 57 ps of hold or more at SS and 34 ps at FF. A miss is listed as
-# [SCOPE:]GROUP:CHECK or [SCOPE:]PORT:CHECK, with a mode, a corner or both
-# (func_slow) as its scope.
-BOUNDARY_MISSES = reset:input_setup func:scan_in[10]:input_setup slow:scan_in[6]:input_hold \
-  s_axis_tdata[150]:input_hold $(foreach bit,128 130 136 138 139 141 143 144 145 146,slow:s_axis_tdata[$(bit)]:input_hold)
+# better than the flat block does. A model's input pin carries only a
+# capacitance, so the top's driver sees the pin's inner wire as one lumped
+# load: on scan_in[7], whose inner net is the longest of the scan inputs,
+# hold reads 7.8 to 9.7 ps better and setup 7.2 to 7.7 ps worse on the model
+# than on the flat block, in both modes at both corners (run 39). Its flat
+# slacks are 130 ps of hold at SS, 54 ps at FF and 30 ps of setup at SS in
+# func. Every record input is within the tolerance in run 39. A miss is listed as [SCOPE:]GROUP:CHECK or
+# [SCOPE:]PORT:CHECK, with a mode, a corner or both (func_slow) as its scope.
+BOUNDARY_MISSES = reset:input_setup scan_in[7]:input_setup scan_in[7]:input_hold
 BOUNDARY_CHECK = python3 $(PROJECT_DIR)/flow/check_boundary.py --design $(DESIGN_NAME) --views $(VIEWS_DIR) \
   --odb $(VIEWS_ODB) --constraints $(PROJECT_DIR)/constraints --tech-lef $(firstword $(LEF_FILES)) \
   --slow-libraries "$(call view_libraries,SLOW_LIB_FILES)" --fast-libraries "$(call view_libraries,FAST_LIB_FILES)" \
