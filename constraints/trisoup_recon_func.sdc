@@ -96,8 +96,35 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # Bound the scan inputs into the control domain by the shift budget instead.
 # They reach only scan inputs of flops, which scan_en deselects in this mode,
 # and hold padding for shift made them miss a clk period after the 280 ps
-# input budget by 4 ps.
-set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*] -to [get_clocks apb_pclk]
+# input budget by 4 ps. The chains are stitched by location after placement,
+# so a layout may start no chain at a control register: the bound is set
+# only where a scan input reaches one through buffers, inverters and hold
+# delay cells (one does in run 30, none in run 39). The control registers
+# are the only ones named u_apb_*.
+proc scan_reaches_control {} {
+  set nets [get_nets -quiet scan_in*]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match {u_apb_*} [get_full_name $cell]]} {
+          return 1
+        }
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+set scan_into_control [expr {$::clock_tree_built && [scan_reaches_control]}]
+if {!$::clock_tree_built || $scan_into_control} {
+  # Scan inputs into the control domain: the shift budget, as said above.
+  set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*] -to [get_clocks apb_pclk]
+}
 
 # Asynchronous resets
 # Bound each reset input to its synchronizer's first stage. The reset is
