@@ -577,3 +577,43 @@ every model arc that passes one, are therefore estimates, and so are the
 power and the drop. The SDC files source the sign-off helper that defines
 the mean clock arrival, so read them only where that helper is installed,
 or replace the reference with the arrivals given in `Reference point`_.
+
+The 1.6 GHz layout (run 39)
+===========================
+
+Run 39 lays out the RTL of the 1.6 GHz grade with ``clk`` at 625 ps, in the
+same outline, with the same pins, edges and port budgets in ps: the
+decoder's 280 ps on the record port and the channel's 355 ps on the point
+port are absolute, so the block's share of each is 84 ps shorter than at
+709 ps (345 and 270 ps, clock uncertainty included). That layout is not a release: ``signoff/pending``
+lists its global route, and release 1.2.1 above stays the part to
+integrate. The figures below let a chip plan for the faster grade.
+
+Run 39 layout (make port-report), worst slack of each port group, in ps,
+with the budgets above, from the SPEF of the sign-off extraction at each
+corner; the scan ports in shift, the rest in func. The register mean clock
+arrival is 295.7 ps at SS and 176.0 ps at FF.
+
+=====================  ==========  ==========  ==========  ==========
+Ports                  Setup, SS   Hold, SS    Setup, FF   Hold, FF
+=====================  ==========  ==========  ==========  ==========
+record inputs          9.7         59.4        153.3       17.3
+``s_axis_tready``      67.1        166.2       179.8       90.9
+point outputs          55.5        68.2        143.5       31.8
+``m_axis_tready``      4.1         56.6        112.1       24.5
+APB inputs             4136.5      120.0       4690.3      55.8
+APB outputs            4822.7      131.2       5026.3      62.3
+``scan_in``            7685.4      48.5        7837.5      19.8
+``scan_out``           7723.2      90.0        7836.0      32.0
+=====================  ==========  ==========  ==========  ==========
+
+``m_axis_tready`` has the least setup margin at SS, into the keep register
+``u_point_scan.m_axis_tkeep[14]``, and the record inputs come next. With
+the inputs driven ideally, as the timing models assume, the fast model
+sessions read a worst hold slack of +1.6 ps (func) and +2.1 ps (shift) over
+every path of the block, on the ready into the port registers, so a chip
+that drives ``m_axis_tready`` from a register clocked at the mean arrival
+through less delay than the stated driver keeps that hold. The views'
+boundary check compared 3,752 arcs of the four models with the flat block,
+and all but the reset inputs' setup and the arcs of ``scan_in[7]``, whose
+long inner net the models lump into one pin load, agree within 5 ps.

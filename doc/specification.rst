@@ -779,13 +779,29 @@ front-end changes the global route of run 30 met setup at SS (+0.6 ps),
 and the arithmetic units no longer held its worst paths.
 
 The ready of the point port leaves the narrowest window of the block. Its
-setup at SS runs through the buffer tree to the 219 port registers, and
-the views' model constraints, which drive the port ideally, time its
-hold at FF from the register mean with no input delay. A clock buffer
-moves both checks by about the same amount (20 ps at FF, 28 ps at SS),
-while a hold cell costs about twice its FF delay at SS, so neither closes
-one check without opening the other. In run 30 setup meets and the models'
-hold misses by 7.1 ps at FF. The miss is listed in ``signoff/pending``.
+setup at SS counts 355 ps of input delay and the stated driver, and runs
+through the buffer tree to the 219 port registers; the views' model
+constraints drive it ideally with no input delay and time its hold at FF.
+A hold cell costs about twice its FF delay at SS, and a clock buffer moves
+both checks by about the same amount, so the window is closed at its cause
+(runs 31 to 39, in the record of those runs):
+
+* The ready is one select deep at each port register: each register has two
+  kept next states, one for ready high and one for ready low, so synthesis
+  cannot fold the ready into the reset, the load enable or the skid choice.
+  In run 30 it passed four or five cells after its input buffer; now it
+  passes its buffer tree and one AO cell, and the registers' clock is no
+  longer delayed.
+* The keep and last registers share the data registers' clock gate, so all
+  217 registers that carry a beat hang on one branch of the tree.
+* The routed sessions of the flow read the constraints again once the
+  extracted parasitics are in, because the port budgets count from the
+  register at the mean clock arrival, which the SDC picks when it is read.
+  Read before the parasitics, the final report had counted the ready 17 ps
+  worse than sign-off, and the ECO 3.7 ps better (run 33).
+* The ECO times the nine flavour pairs of the ready's input buffer and the
+  port registers' clock gate, keeps setup within its margin, and takes the
+  pair with the most model hold; its hold repair keeps the setup margin.
 
 The core holds at most 15,768 um2 of cells and taps at 62%. Release 1.2.1
 used 15,300 um2, which leaves 468 um2, or about 1,280 SDFHx1 flops
@@ -796,7 +812,9 @@ paths where the count runs over. Release 1.3 adds 480 registers (21,771
 against 21,291). The hold cells, which mostly pad the macros' 50 ps input
 hold, are the largest share of the remaining growth, so hold repair may use
 the kit's HB delay cells, which give more delay for their area than
-buffers. The global route of run 30 measured 15,695 um2 of cells and taps.
+buffers. The global route of run 30 measured 15,695 um2 of cells and taps,
+and sign-off measured 15,452 um2 (61.67%) on the routed layout of run 39,
+where neighbouring constant macro inputs share tie cells.
 
 Floorplan
 ---------
@@ -1108,9 +1126,9 @@ every cycle as on the free clock. None of them has a reset.
      - ``start``, for that half
      - all 12, and ``far`` and ``degenerate``
      - 0.63%
-   * - point port register
-     - 192
-     - a beat, or a full skid entry
+   * - point port register (data, keep and last)
+     - 217
+     - a beat, a full skid entry, or reset
      - not tried
      - 6.04%
    * - point scan skid entry

@@ -401,3 +401,93 @@ own beside this table.
      - 6
      -
      -
+   * - 31
+     - 30 with placer target 85%, 6
+     - 309.42 x 154.71
+     - clock tree
+     - -23 (tree)
+     -
+     -
+     - 1 or more
+     -
+     -
+   * - 32
+     - 30 with vertex queue padding, 6
+     - 309.42 x 154.71
+     - global route
+     - -11.4
+     -
+     -
+     - 20
+     -
+     -
+   * - 33
+     - ready one select deep, 6
+     - 309.42 x 154.71
+     - routed, sign-off slack
+     - -3.3
+     - -73.6
+     - 10.3 (fast)
+     - 2
+     - 0
+     -
+   * - 34
+     - 33 with constraints read after extraction, 6
+     - 309.42 x 154.71
+     - routed, sign-off slack
+     - +11.8
+     - 0
+     - 10.4 (fast)
+     - 2
+     - 0
+     -
+   * - 35
+     - 34 with shared macro tie cells, 6
+     - 309.42 x 154.71
+     - routed
+     - +9.8 (flow)
+     - 0
+     - 10.2 (fast, flow)
+     - 1
+     - 0
+     -
+   * - 36
+     - 35, ECO flavour balance
+     - 309.42 x 154.71
+     - routed
+     - +9.8 (flow)
+     - 0
+     - 10.2 (fast, flow)
+     - 1
+     - 0
+     -
+   * - 37
+     - 35 with kept tie nets, 6
+     - 309.42 x 154.71
+     - routed
+     - +6.1 (flow)
+     - 0
+     - 10.1 (fast, flow)
+     - 0
+     - 0
+     -
+   * - 38
+     - 37, ECO end-cell flavours
+     - 309.42 x 154.71
+     - routed
+     - +3.3 (flow)
+     - 0
+     - 10.1 (fast, flow)
+     - 0
+     - 0
+     -
+   * - 39
+     - keep and last on the port gate, 6
+     - 309.42 x 154.71
+     - sign-off
+     - +4.4
+     - 0
+     - 11.0 (fast)
+     - 2
+     - 0
+     - 80,895
