@@ -84,6 +84,22 @@ Total                      46327      402     1210     2827      6143         4.
 The APB and reset units (458 endpoints) have over 250 ps and are left out
 of the table. At 625 ps, 2,827 endpoints lie within 85 ps of failing.
 
+The 1.41 GHz part
+=================
+
+The 1.41 GHz configuration's run (``signoff/trisoup_recon_1g41.toml``,
+``--only bench,placement,slack,power,goals``, as ``make signoff-1g41``
+runs it, with the new SDC) passed its five checks on this layout: 105.96 mW
+at TT on run ``workload`` at 709 ps against the goal of 120 mW, and
++88.4 ps of setup at SS.
+
+Flow against sign-off
+=====================
+
+``make correlate`` timed the 160 worst paths of this sign-off run in the
+ECO's own session: the largest difference was 1.5 ps, and the flow read
+setup at most 0.4 ps and hold at most 0.1 ps better than sign-off.
+
 Not run on this layout
 ======================
 
