@@ -17,8 +17,9 @@ run 30 one did). The SDC now sets that bound only where a scan input
 reaches a register named ``u_apb_*`` through buffers, inverters and hold
 delay cells, which finds the path in run 30's layout and none in run 39's.
 ``signoff run --only sdc,constrained,exceptions,slack,corners,clocks,
-electrical,crossings`` then ran on the same layout with the new SDC; its
-verdict is below. The layout was built with the old line, which bound no
+electrical,crossings`` then ran on the same layout with the new SDC and
+passed all eight (``SIGNOFF PARTIAL``: 8 passed; exceptions 3 of 3,
+constrained 19 of 19, slack 36 of 36). The layout was built with the old line, which bound no
 path of it after the scan stitch; it was not built again with the new SDC.
 
 ============================  ==========================================
