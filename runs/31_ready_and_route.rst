@@ -1,8 +1,8 @@
 ======================================================================
-Runs 31 to 39: the point port's ready and the global route at 0.625 ns
+Runs 31 to 40: the point port's ready and the global route at 0.625 ns
 ======================================================================
 
-Runs 31 to 39 worked on the two misses that run 30 left open: the views'
+Runs 31 to 40 worked on the two misses that run 30 left open: the views'
 model hold at FF on ``m_axis_tready``, and one global-route edge a track
 over the adjusted capacity. Each full run took 20 to 30 minutes at eight
 threads; runs 36 and 38 repeated only the ECO and the final stage on the
@@ -116,9 +116,55 @@ Before the ECO the model hold read -0.6 ps (run 37: -6.7 ps); the ECO kept
 an LVT port gate (ready setup +3.8 ps, model hold -0.6 ps in its session)
 and its hold repair reached +2.1 ps. The views' sessions read +1.6 ps
 (func) and +2.1 ps (shift), and sign-off +4.4 ps of setup at SS and
-+11.0 ps of hold at FF (``runs/39_signoff_0625.rst``). ``make correlate``
++11.0 ps of hold at FF (record "Run 39: sign-off of the 1.6 GHz layout"). ``make correlate``
 found the flow within 1.5 ps of sign-off over 160 paths, never better by
 more than 0.4 ps in setup or 0.1 ps in hold. The global route left two
 edges over the adjusted capacity at the west pin face of bitmap bank 1 in
 its first two routes and one in the last two, so the overflow is still
 open; every such edge had free tracks.
+
+Run 40
+======
+
+Run 39's overflowing edges stand over bitmap bank 1, just east of its west
+pin face. The bank blocks M1 to M3 and M4 beyond its pins, and M5 and M7
+run vertically, so M6 is the only layer that crosses it horizontally. The
+power grid's V5 to V7 stacks had six rows of cuts, and their M6 pads stand
+under every M8 strap at each M5 strap of the bank's grid, 1.08 um apart.
+In the gcell row under the ``VDD`` strap at y = 72.9 um they left one M6
+track of the usual seven (capacity 1, usage 2).
+
+Run 40 gave the stacks of every grid three rows of cuts. A global route of
+run 39's clock-tree database in a scratch session (one corner, same
+settings) read the tightest area at bank 1 as 101% of what the detailed
+router can fill, against 104% with six rows. The whole run then routed
+with two edges over in each of its four routes: one at bank 1's west face
+in a row without pads (capacity 7, usage 8), and one on a single layer of
+a core gcell at (205.2, 106.0) um. The run was stopped in the ECO and the
+change taken back, because it gained nothing and spends via area.
+
+The count of crossing nets shows the limit. On run 40's route, 250 nets
+with pins on both sides of the inner bitmap column had rows within bank
+1's span, 51 of them to bank 1's own pins, against about 200 M6 tracks
+over the bank at the reserve of 0.20. The column stands inside the lanes'
+area: 264, 262 and 202 of the 452 registers of lanes 0, 2 and 3 were
+placed between the two columns, as were 497 of the hit merge's registers
+and 306 of the point scan's, so the ray queue's words and the bank's own
+write and read data all cross it. Mirroring the inner column to face the
+channel between the columns, or more room between its banks, would change
+the floorplan, which this release keeps.
+
+=====================================  =========  ================  =========================
+Run                                    Cut rows   Tightest area     Edges over, four routes
+=====================================  =========  ================  =========================
+39                                     6          105% (bank 1)     2, 2, 1, 1
+scratch route of run 39's tree         6          104% (bank 1)     0 at the end
+scratch route, bitmap grid only        3          103% (bank 1)     1 at the end, core
+scratch route, every grid              3          101% (bank 1)     0 at the end
+40                                     3          101% (bank 1)     2, 2, 2, 2
+=====================================  =========  ================  =========================
+
+The scratch routes ran in a session of their own with the slow corner's
+Liberty, and their first routes differed from the flow's by 11 of about
+30,200 overflowing tracks, so they rank the grids but do not predict the
+flow's last edge.

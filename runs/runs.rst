@@ -491,3 +491,13 @@ own beside this table.
      - 2
      - 0
      - 80,895
+   * - 40
+     - 39, three cut rows in the V5 to V7 stacks
+     - 309.42 x 154.71
+     - detailed route (stopped in the ECO)
+     -
+     -
+     -
+     - 2
+     - 0
+     -
