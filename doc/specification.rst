@@ -999,7 +999,8 @@ edge bank writes (gate on ``ce && !we``)          10 runs, all but ``e16`` and `
 triangle buffer reads, or writes                  all 12 runs
 bitmap reads (``rclk`` never clocked)             all 12 runs
 bitmap hit writes, or erases                      all 12 runs
-record reads and writes (release 1.3 buffer)      not tried
+record buffer reads (``rclk`` never clocked)     all 12 runs
+record buffer writes (``wclk`` never clocked)    all 12 runs
 ================================================  ===================================================
 
 The record buffer's unit testbench checks that a record accepted into an
@@ -1129,17 +1130,18 @@ every cycle as on the free clock. None of them has a reset.
    * - point port register (data, keep and last)
      - 217
      - a beat, a full skid entry, or reset
-     - not tried
+     - all 12, 7 runs (4), none (5)
      - 6.04%
    * - point scan skid entry
      - 217
      - a beat while the port register is full
-     - not tried
+     - 7 runs (4) without the beat, none without the full port
+       register (6)
      - 3.00%
    * - record buffer head register
      - 166
      - a held word or a record in the input register
-     - not tried
+     - all 12, all 12
      - 71.77%
    * - ray array word 0
      - 163
@@ -1166,8 +1168,13 @@ every cycle as on the free clock. None of them has a reset.
 clock (``make gate-probe``). (2) ``backpressure`` (both seeds), ``far``,
 ``degenerate``, ``reset_apb`` and ``apb``. (3) The G3 term: all but ``e16``
 and ``reset_min``. The G4 term: ``backpressure`` (both seeds), ``far``,
-``reset_apb`` and ``random``. The gates of release 1.3's port registers and
-head register were not taken out in a copy of the RTL.
+``reset_apb`` and ``random``. (4) ``backpressure`` (both seeds), ``far``,
+``e16``, ``degenerate``, ``frontend`` and ``reset_apb``. (5) The reset term
+clears the keep and last registers, which no run reads while
+``m_axis_tvalid`` is low. Without it the reset simulation of the RTL
+(``make reset-sim-rtl``) fails, with both outputs unknown after reset.
+(6) Without the full port register, the skid entry copies every beat, and
+the copy is never read. The term saves power only.
 
 Word 1 and set 2 of the ray array are read only while they hold a queued
 entry, so they load only when a new word or set arrives: a pop would write
