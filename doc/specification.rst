@@ -999,8 +999,8 @@ edge bank writes (gate on ``ce && !we``)          10 runs, all but ``e16`` and `
 triangle buffer reads, or writes                  all 12 runs
 bitmap reads (``rclk`` never clocked)             all 12 runs
 bitmap hit writes, or erases                      all 12 runs
-record buffer reads (``rclk`` never clocked)     all 12 runs
-record buffer writes (``wclk`` never clocked)    all 12 runs
+record buffer reads (``rclk`` never clocked)      all 12 runs
+record buffer writes (``wclk`` never clocked)     all 12 runs
 ================================================  ===================================================
 
 The record buffer's unit testbench checks that a record accepted into an
