@@ -1226,6 +1226,28 @@ bitmap ``rclk``                     8      -26.2 to +62.5    -25.9 to +32.7    -
 bitmap ``wclk``                     8      -26.1 to +62.4    -25.9 to +32.6    -20.3 to +15.6    -17.0 to +5.8
 ==================================  =====  ================  ================  ================  ================
 
+On the 1.6 GHz layout of run 39 the register mean is 295.7 ps at SS and
+176.0 ps at FF. The port registers now include the record input and head
+registers and the point port's skid entry, so their counts differ from the
+rows above. Every macro clock pin arrives within -21.1 to +10.8 ps of the
+mean at SS and -13.1 to +8.3 ps at FF, against -20.9 to +15.6 ps and -17.6
+to +6.4 ps in run 23 (``make clock-table`` on each run's routed layout).
+
+==================================  =====  ================  ================
+Sink group                          Pins   Run 39, SS        Run 39, FF
+==================================  =====  ================  ================
+free registers                      13822  -8.3 to +14.6     -5.6 to +10.9
+gated registers                     7722   -14.8 to +14.8    -13.2 to +9.7
+record port registers               159    -6.7 to +0.3      -3.0 to +2.2
+point port registers                220    -10.7 to +7.4     -6.5 to +5.3
+edge bank ``clk``                   24     -21.1 to +10.8    -13.1 to +8.3
+record buffer ``rclk``              4      +0.2 to +2.6      -0.7 to +2.6
+record buffer ``wclk``              4      0.0 to +1.9       -1.6 to +1.4
+triangle buffer ``clk``             2      -15.1 to +7.9     -3.4 to +4.7
+bitmap ``rclk``                     8      +2.1 to +9.3      -6.9 to +2.0
+bitmap ``wclk``                     8      +1.4 to +9.9      -6.9 to +2.6
+==================================  =====  ================  ================
+
 A bitmap bank's ``wclk`` arrives within 0.6 ps of its ``rclk`` at both
 corners, the wire between the two pins of one net. In run 20, with two
 gates side by side on one tree net, it was within 0.5 ps, but no check
