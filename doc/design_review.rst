@@ -8,7 +8,8 @@ the fix taken into the specification, and the test or run that covers it.
 A second reading of the plan added rows 9 to 13. A reading of the clock
 gating plan of release 1.2 against the RTL and the flow added rows P1 to P5.
 A reading of the 1.6 GHz plan of release 1.3 against the locked testbench,
-the RTL and the slack profile of release 1.2.1 added rows S1 to S5.
+the RTL and the slack profile of release 1.2.1 added rows S1 to S5. The
+layouts of release 1.3 at 0.625 ns added rows L1 and L2.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +234,28 @@ the RTL and the slack profile of release 1.2.1 added rows S1 to S5.
      - No stage in the head loop or the bitmap write. The layout closes
        them by threshold voltage and sizing.
      - The goal ``edge8_ray_tests``.
+   * - L1
+     - The point port's ready reaches 219 registers within the cycle. With
+       synthesis folding it into their reset, load enable and skid choice,
+       its setup at SS (355 ps of input delay) and its hold at FF with the
+       views' ideal drive cannot both be met: a hold cell costs about twice
+       its FF delay at SS, and the models missed hold by 7.1 ps (run 30).
+     - high
+     - The ready is one select deep at each port register, between two kept
+       next states. The keep and last registers share the data registers'
+       clock gate, and the post-route ECO picks the flavours of the ready's
+       input buffer and of that gate with setup held to its margin.
+     - Sign-off setup at SS and the views' model hold at FF (``make
+       views``): +4.4 ps, +1.6 ps and +2.1 ps in run 39.
+   * - L2
+     - M6 is the only layer that crosses a bitmap bank horizontally. The
+       inner column stands inside the lanes' area, and about 250 nets cross
+       it within the rows of bank 1 against about 200 M6 tracks, so the
+       global route leaves one or two edges over the adjusted capacity in
+       every layout of runs 30 to 40 but run 37.
+     - medium
+     - None in this floorplan. The router ends with no marker. The column
+       would have to face the channel between the columns, or leave room
+       between its banks.
+     - The flow's overflow check after global route; the open item
+       ``global_route_overflow`` in ``signoff/pending``.
