@@ -249,8 +249,9 @@ layouts of release 1.3 at 0.625 ns added rows L1 and L2.
        views``): +4.4 ps, +1.6 ps and +2.1 ps in run 39.
    * - L2
      - M6 is the only layer that crosses a bitmap bank horizontally. The
-       inner column stands inside the lanes' area, and about 250 nets cross
-       it within the rows of bank 1 against about 200 M6 tracks, so the
+       inner column stands inside the lanes' area, and about 250 nets with pins
+       on both sides of it reach into the rows of bank 1, against about 200
+       M6 tracks over the bank, so the
        global route leaves one or two edges over the adjusted capacity in
        every layout of runs 30 to 40 but run 37.
      - medium
