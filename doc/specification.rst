@@ -778,6 +778,14 @@ flow's own sizing and threshold choice left 889 failing endpoints, worst
 front-end changes the global route of run 30 met setup at SS (+0.6 ps),
 and the arithmetic units no longer held its worst paths.
 
+The RTL of release 1.3 was frozen at commit 8cb09e8, the RTL that run 30
+laid out and signed off at 625 ps. Two changes followed, each for a miss in
+a report: commit 4846624 keeps the ready one select deep at the port
+registers, because the views' model hold at FF missed by 7.1 ps in run 30,
+and commit e900e5d clocks the keep and last registers from the data
+registers' gate, because run 37's model hold missed by 0.24 ps on a keep
+register on the free clock. Both are described below.
+
 The ready of the point port leaves the narrowest window of the block. Its
 setup at SS counts 355 ps of input delay and the stated driver, and runs
 through the buffer tree to the 219 port registers; the views' model
