@@ -19,8 +19,22 @@ delay cells, which finds the path in run 30's layout and none in run 39's.
 ``signoff run --only sdc,constrained,exceptions,slack,corners,clocks,
 electrical,crossings`` then ran on the same layout with the new SDC and
 passed all eight (``SIGNOFF PARTIAL``: 8 passed; exceptions 3 of 3,
-constrained 19 of 19, slack 36 of 36). The layout was built with the old line, which bound no
-path of it after the scan stitch; it was not built again with the new SDC.
+constrained 19 of 19, slack 36 of 36). The layout was built with the old
+line, which bound no path of it after the scan stitch.
+
+Run 41 built the layout again with the new SDC, in a worktree of commit
+2349977, whose flow, constraints and RTL are those of the landing commit.
+Every stage from the floorplan to the ECO gave the same databases as run
+39 (the global route's database has the same checksum, and the ECO chose
+the same cells), and the final stage was not redone, since its inputs
+were unchanged. ``make signoff SIGNOFF_ARGS=--record`` on it ran the own
+checks (scan shift of 16 chains, reset simulation, gather bound) and the
+whole sign-off, which ended with ``SIGNOFF PASS trisoup_recon: 28 passed``
+(frozen, antenna, rebuilt, levels, faults and record not applicable). Its
+figures equal run 39's but for the SDC's exceptions, 14 instead of 15, with
+the largest bound 1.334 ns; ``runs/signoff.csv`` holds them. It is not a
+release run, because it was not built from a fresh clone and
+``signoff/pending`` lists the global route.
 
 ============================  ==========================================
 Figure                        Run 39

@@ -501,3 +501,13 @@ own beside this table.
      - 2
      - 0
      -
+   * - 41
+     - 39 built with the conditional scan bound, 6
+     - 309.42 x 154.71
+     - sign-off
+     - +4.4
+     - 0
+     - 11.0 (fast)
+     - 2
+     - 0
+     - 80,895

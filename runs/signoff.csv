@@ -11,9 +11,9 @@ trisoup_recon,core_area_um2,46872.5
 trisoup_recon,die_area_um2,47870.4
 trisoup_recon,edge8_ray_tests,1151.52
 trisoup_recon,excepted_endpoints,428
-trisoup_recon,exceptions,15
+trisoup_recon,exceptions,14
 trisoup_recon,hold_slack_ns,0.010977
-trisoup_recon,max_delays_ns,3.334
+trisoup_recon,max_delays_ns,1.334
 trisoup_recon,period_ns,0.625
 trisoup_recon,power_mw,112.548
 trisoup_recon,setup_slack_ns,0.004419
