@@ -69,10 +69,10 @@ set_input_delay {*}$clk_outside -max 280 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 # Give the free scan enable the setup time of shift mode in the layout flow.
 # It matters only in shift, where the clock runs at 10 ns and its budget is
-# 2 ns, so its paths have 8 ns. Sign-off holds it at 0 in this mode and times
-# it in shift. The scan inputs keep this mode's 280 ps into the clk registers,
-# because sign-off times them here too, and their paths into the control
-# domain have the bound of the crossings below.
+# 2 ns, so its paths have 8 ns. Sign-off holds it at 0 in this mode and at 1
+# in shift, so neither mode times it. The scan inputs keep this mode's
+# 280 ps into the clk registers, because sign-off times them here too, and
+# their paths into the control domain have the bound of the crossings below.
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
   set_max_delay 8000 -from [get_ports scan_en]
 }

@@ -51,8 +51,13 @@ set_output_delay {*}$clk_outside -max 2000 $other_outputs
 set_output_delay {*}$clk_outside -min 0 $other_outputs
 
 # Asynchronous resets
-# Bound each reset input to its synchronizer's first stage. Test mode holds
-# the synchronized resets inactive, and the inputs stay asynchronous, so their
+# Bound each reset input to its synchronizer's first stage by one period of
+# the functional clock, as in functional mode. Test mode holds the
+# synchronized resets inactive, and the inputs stay asynchronous, so their
 # hold checks have no meaning.
-set_max_delay -ignore_clock_latency 709 -from [get_ports {rst_n apb_presetn}]
+set reset_bound 625
+if {[info exists ::env(CLK_PERIOD)]} {
+  set reset_bound $::env(CLK_PERIOD)
+}
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

@@ -323,7 +323,7 @@ and ``scan_en`` (0 in func, 1 in shift)  ``test_mode`` and ``scan_en`` at 0, and
                                          run 23) have setup arcs against ``apb_pclk``.
                                          Declare the scan inputs false paths in func, or
                                          give them the same 2 ns bound.
-``set_max_delay 709`` and                Both resets are asynchronous and are synchronized
+``set_max_delay 625`` and                Both resets are asynchronous and are synchronized
 ``set_false_path -hold`` from ``rst_n``  inside the block. The models show setup arcs
 and ``apb_presetn``                      against ``clk`` and ``apb_pclk``. Declare both
                                          resets false paths at the chip and meet only their

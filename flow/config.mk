@@ -99,13 +99,17 @@ export SETUP_SLACK_MARGIN = 0
 
 # Post-route ECO
 # The ECO repairs every scene of both modes, and of the views' model
-# constraints, to these margins on the sign-off extraction. The flow reads
-# setup no better than sign-off, and hold up to 3.9 ps better on port paths
-# (run 22). Hold keeps 6 ps at sign-off on top of that, because a block's
-# hold reads 4 to 6 ps worse in a chip's flat timing than alone. The ECO
-# loads both corners and counts the port budgets from a register near the
-# mean at both, and sign-off from one at each corner's mean; the two read
-# the point port's ready up to 1.2 ps apart in run 34, so setup keeps 3 ps.
+# constraints, towards these margins on the sign-off extraction, and
+# reports each scene left short. Its hold repair keeps the setup margin, so
+# an end that has no setup room to spare stays short of the hold margin:
+# the point port's ready, in the model scenes (see the integration notes,
+# section Hold at the ports). The flow reads setup no better than sign-off,
+# and hold up to 3.9 ps better on port paths (run 22). Hold keeps 6 ps at
+# sign-off on top of that, because a block's hold reads 4 to 6 ps worse in
+# a chip's flat timing than alone. The ECO loads both corners and counts the
+# port budgets from a register near the mean at both, and sign-off from one
+# at each corner's mean. The two read the point port's ready up to 1.2 ps
+# apart in run 34, so setup keeps 3 ps.
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 10
 export ECO_ROUNDS = 3
