@@ -268,6 +268,7 @@ include $(PROJECT_DIR)/tools/equiv.mk
 include $(PROJECT_DIR)/tools/scan_sim.mk
 include $(PROJECT_DIR)/tools/reset_sim.mk
 include $(PROJECT_DIR)/tools/probe_sim.mk
+include $(PROJECT_DIR)/tools/unit_sim.mk
 include $(PROJECT_DIR)/flow/reports.mk
 include $(PROJECT_DIR)/flow/views.mk
 

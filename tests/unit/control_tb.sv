@@ -170,6 +170,7 @@ module control_tb;
   int total_sent = 0;
   logic [15:0] next_latency = 16'd0;
   int reset_cycles = 0;
+  logic sink_ready = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -197,7 +198,7 @@ module control_tb;
         due.push_back(cycle + pipe_latency);
         total_accepted <= total_accepted + 1;
       end
-      if (due.size() > 0 && due[0] <= cycle) begin
+      if (sink_ready && due.size() > 0 && due[0] <= cycle) begin
         void'(due.pop_front());
         block_sent <= 1'b1;
         total_sent <= total_sent + 1;
@@ -232,6 +233,25 @@ module control_tb;
   always @(posedge clk) begin
     if (!rst && u_control.settings_take && (due.size() != 0 || accepted || (ready_model && offer))) begin
       fail("send taken while a block is in flight");
+    end
+  end
+
+  // Watch the reload after rst_n
+  // Count the cycles in which accept_enable is high while the copy differs
+  // from the registers as they stood at the reset, and print every take.
+  settings_t reload_expected;
+  logic reload_watch = 1'b0;
+  int early_cycles = 0;
+  int reload_takes = 0;
+
+  always @(posedge clk) begin
+    if (reload_watch && !rst && accept_enable && copy_now() !== reload_expected) begin
+      early_cycles++;
+    end
+    if (reload_watch && !rst && u_control.settings_take) begin
+      reload_takes++;
+      $display("control_tb:   take %0d cycles after rst_n: edge code %0d, origin_x %h", reset_cycles,
+               settings_hold[1:0], settings_hold[17:2]);
     end
   end
 
@@ -357,6 +377,8 @@ module control_tb;
   endfunction
 
   // Tests
+  localparam int RESET_LENGTHS [8] = '{4, 7, 10, 13, 16, 19, 22, 23};
+  localparam int RESET_PHASES [8] = '{0, 9, 3, 12, 6, 15, 1, 10};
   logic [31:0] data;
   settings_t previous;
   int count_before;
@@ -613,6 +635,78 @@ module control_tb;
       pulse_rst_n(4);
       wait_settled("after high acknowledge");
       expect_copy(make_set(120 + k), $sformatf("rst_n with the acknowledge high, %0d", k));
+    end
+
+    // Reset the clk side while blocks in flight hold a send
+    $display("control_tb: rst_n over a pending send");
+    for (int k = 0; k < 8; k++) begin
+      settings_t held;
+      settings_t standing;
+      int length;
+      int phase;
+      int early_before;
+      int accepted_before;
+
+      length = RESET_LENGTHS[k];
+      phase = RESET_PHASES[k];
+
+      // Let records flow, then hold the point port
+      offer = 1'b1;
+      sink_ready = 1'b1;
+      repeat (60) @(posedge clk);
+      sink_ready = 1'b0;
+      repeat (20) @(posedge clk);
+
+      // Send one set, which the blocks in flight hold back
+      held = make_set(300 + k);
+      program_settings(held);
+      apb_write(12'h008, 32'd1);
+      repeat (20) @(posedge clk);
+      if (accept_enable || due.size() == 0) begin
+        fail($sformatf("pending send %0d: accept_enable %b with %0d blocks in flight", k, accept_enable, due.size()));
+      end
+      apb_expect(12'h008, 32'd1);
+
+      // Change the edge and origin without APPLY
+      standing = held;
+      standing[1:0] = 2'((held[1:0] + 2'd1) % 3);
+      standing[17:2] = held[17:2] ^ 16'h0F0F;
+      legal.push_back(standing);
+      programmed = standing;
+      apb_write(12'h010, {30'd0, standing[1:0]});
+      apb_write(12'h014, {16'd0, standing[17:2]});
+
+      // Reset the clk side and release the point port
+      repeat (phase) @(posedge clk);
+      reload_expected = standing;
+      early_before = early_cycles;
+      reload_takes = 0;
+      reload_watch = 1'b1;
+      pulse_rst_n(length);
+      sink_ready = 1'b1;
+      accepted_before = total_accepted;
+      wait_settled("rst_n over a pending send");
+      repeat (300) @(posedge clk);
+
+      // Check the copy, the registers and the status
+      $display("control_tb:   rst_n of %0d cycles, %0d cycles after the last write: copy %h, registers %h, held send %h, %0d takes",
+               length, phase, copy_now(), standing, held, reload_takes);
+      expect_copy(standing, $sformatf("rst_n of %0d cycles over a pending send", length));
+      apb_expect(12'h010, {30'd0, standing[1:0]});
+      apb_expect(12'h014, {16'd0, standing[17:2]});
+      apb_expect(12'h008, 32'd0);
+      apb_read(12'h00C, data);
+      if (data[0] !== 1'b1) begin
+        fail($sformatf("rst_n of %0d cycles over a pending send: STATUS %h, settings not valid", length, data));
+      end
+      if (early_cycles != early_before) begin
+        fail($sformatf("rst_n of %0d cycles over a pending send: accept_enable high for %0d cycles with a copy other than the registers",
+                       length, early_cycles - early_before));
+      end
+      if (total_accepted == accepted_before) begin
+        fail($sformatf("rst_n of %0d cycles over a pending send: no record accepted after the reload", length));
+      end
+      reload_watch = 1'b0;
     end
 
     // Hold both resets off in test mode
