@@ -1,4 +1,4 @@
-# Unit testbenches
+# Unit and rate testbenches
 
 UNIT_SIM_DIR ?= $(BUILD)/unit_sim
 UNIT_SIM_THREADS ?= 2
@@ -16,7 +16,7 @@ define unit_sim_run
   test "$$(cat $(1).rc)" = 0 && grep -q '^BENCH PASS' $(1).log
 endef
 
-.PHONY: unit-tests unit-control
+.PHONY: unit-tests unit-control rate-sim
 
 unit-tests: unit-control
 
@@ -28,3 +28,22 @@ unit-control:
 	  then echo "unit_sim: control_tb PASS"; \
 	  else echo "unit_sim: control_tb FAIL, log in $(UNIT_SIM_DIR)/control_tb.log"; exit 1; fi
 
+# Ray array rate on dense edge-8 blocks
+RATE_SIM_DIR ?= $(BUILD)/rate_sim
+RATE_SIM_LANES ?= 6 16
+RATE_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+RATE_SOURCES = $(RATE_CELLS) $(wildcard $(PROJECT_DIR)/sim/macros/*.sv) $(RTL_PATHS) $(PROJECT_DIR)/tests/rate/rate_tb.sv
+
+rate-sim:
+	@mkdir -p $(RATE_SIM_DIR)
+	@echo "rate_sim: cases from the model"
+	python3 $(PROJECT_DIR)/tests/rate/rate_cases.py --out $(RATE_SIM_DIR)/cases
+	@status=0; \
+	  for lanes in $(RATE_SIM_LANES); do \
+	    echo "rate_sim: rate_tb at $$lanes lanes"; \
+	    if $(call unit_sim_run,$(RATE_SIM_DIR)/lanes_$$lanes,--top rate_tb -G LANES=$$lanes $(RATE_SOURCES) +case_dir=$(RATE_SIM_DIR)/cases); \
+	    then echo "rate_sim: $$lanes lanes PASS"; \
+	    else echo "rate_sim: $$lanes lanes FAIL, log in $(RATE_SIM_DIR)/lanes_$$lanes.log"; status=1; fi; \
+	  done; \
+	  exit $$status
