@@ -532,8 +532,10 @@ transfer (see `Crossings`_).
 
 After ``rst_n`` is released, the bitmap clears all 32 words of its eight
 banks (32 cycles) and the clk side asks the APB side for the settings.
-``s_axis_tready`` stays low until both are done. An APB reset alone sends
-nothing.
+``s_axis_tready`` stays low until both are done. A send request that the
+clk side has not seen low since the reset is acknowledged without being
+taken, so the reload carries the registers as they stand when it starts. An
+APB reset alone sends nothing.
 
 Settings
 --------

@@ -28,7 +28,9 @@ module control (
   logic        status_request_seen;
   logic [5:0]  settle_count;
   logic        settled;
+  logic        send_request_low_seen;
   logic        send_pending;
+  logic        send_stale;
   logic [1:0]  pending_age;
   logic        settings_take;
   logic        settings_valid;
@@ -80,13 +82,29 @@ module control (
 
   assign settled = &settle_count;
 
+  // Note a low request once the synchronizer carries real samples, from the
+  // third cycle after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_request_low_seen <= 1'b0;
+    end else if (!send_request_seen && settle_count >= 6'd2) begin
+      send_request_low_seen <= 1'b1;
+    end
+  end
+
   // Wait for the pipeline to drain before taking a send
   assign send_pending = send_request_seen && !send_acknowledge && settled;
+
+  // Acknowledge without taking a request not seen low since reset, whose
+  // hold was loaded before the reset. The APB side then starts the reload
+  // from its registers. The age counts only the other requests, which keeps
+  // this flag off the path of the take.
+  assign send_stale = send_pending && !send_request_low_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_age <= 2'd0;
-    end else if (!send_pending) begin
+    end else if (!send_pending || !send_request_low_seen) begin
       pending_age <= 2'd0;
     end else if (pending_age != 2'd3) begin
       pending_age <= pending_age + 2'd1;
@@ -107,6 +125,8 @@ module control (
       if (settings_take) begin
         send_acknowledge <= 1'b1;
         settings_valid <= 1'b1;
+      end else if (send_stale) begin
+        send_acknowledge <= 1'b1;
       end else if (!send_request_seen) begin
         send_acknowledge <= 1'b0;
       end
