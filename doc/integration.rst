@@ -373,7 +373,11 @@ Each reset is synchronized into its own domain, on assertion as well as on
 release. You can assert and release the two resets in any order and at any
 time, and each may be asserted alone. Because the assertion is synchronized
 too, a reset takes effect only while its clock runs, so keep the clock
-running for the whole minimum length.
+running for the whole minimum length. Keep ``clk`` running while
+``apb_presetn`` is asserted as well. The clk side sees an APB reset drop a
+pending send only through its synchronizer, and with ``clk`` stopped it can
+take that send, or a hold register that a new send is loading, at the first
+edge after ``clk`` restarts (see the specification, section Crossings).
 
 ===============  ==================  ===================================================
 Reset            Minimum length      Effect of this reset alone

@@ -574,22 +574,30 @@ synchronizers, which then read low whatever the other side holds, so each
 side waits after its reset until they carry the other side's real level:
 63 ``clk`` cycles after ``rst_n`` and three ``apb_pclk`` cycles after
 ``apb_presetn``. A reset of either side therefore leaves the handshake
-waiting for the other side to return to idle, never taking a stale
-acknowledge, even where the other clock is stopped. The status handshake
+waiting for the other side to return to idle, and the APB side never takes
+a stale acknowledge, even where ``clk`` is stopped. The clk side sees an
+APB reset only through its synchronizer, so ``clk`` must run while
+``apb_presetn`` is asserted. With ``clk`` stopped after the clk side has
+seen a send request, an APB reset drops the request unseen, and at the
+first edge after ``clk`` restarts the clk side can take the dropped send,
+or a hold register that a new send is loading. The status handshake
 runs continuously, one round trip in six ``apb_pclk`` cycles at the nominal
 clocks, so a status register read over APB shows the clk side as it was
 three to nine ``apb_pclk`` cycles before the end of the read's setup phase.
 
-``clk`` may be stopped while no beat is offered on either stream port. While
-it is stopped, a send written over APB stays pending (``CTRL.APPLY`` reads
-1) and the status registers are not refreshed, so after an APB reset they
-keep their reset values until ``clk`` runs again. Before the hold-off on the
-APB side was added (commit af48bb9), an APB reset with ``clk`` stopped
-while the clk side held an acknowledge let a send written in the first
-cycle after the reset be reported as done and never taken, and the status
-registers took the snapshot held from before the reset. The testbench run
-``reset_apb`` reproduces both in 16 trials that stop ``clk`` in every phase
-of the handshakes (see `Verification`_).
+``clk`` may be stopped while no beat is offered on either stream port and
+``apb_presetn`` is not asserted. While it is stopped, a send written over
+APB stays pending (``CTRL.APPLY`` reads 1) and the status registers are not
+refreshed.
+
+Before the hold-off on the APB side was added (commit af48bb9), an APB
+reset with ``clk`` stopped while the clk side held an acknowledge let a send
+written in the first cycle after the reset be reported as done and never
+taken, and the status registers took the snapshot held from before the
+reset. The testbench run ``reset_apb`` reproduces both in 16 trials that
+stop ``clk`` in every phase of the handshakes (see `Verification`_). Those
+trials assert ``apb_presetn`` with ``clk`` stopped, outside the rule above,
+and each stops ``clk`` after the clk side has taken the send before it.
 
 Modes
 -----
