@@ -245,6 +245,9 @@ ci:
 	@echo "ci: design, testbench, coverage and mutants"
 	cd $(PROJECT_DIR) && env -u SCAN_EN_FREE signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) -D build=$(BUILD) \
 	  --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	@echo "ci: unit and rate testbenches"
+	@$(MAKE) --no-print-directory unit-tests
+	@$(OWN_CHECK) --key ray_rate -- $(MAKE) --no-print-directory rate-sim
 	@echo "ci: report scripts on bad inputs"
 	@$(MAKE) --no-print-directory report-tests
 	@echo "ci: layout to the final database"
