@@ -252,12 +252,13 @@ last of 12 triangle words written             37
 ============================================  ==========
 
 In general a block leaves G1 two cycles after its record is accepted into
-an empty record buffer, ``max(4, k)`` cycles after a block with ``k`` new
-vertices (see `Edge store`_), and never while all four credits are taken. A
-block with ``n >= 3`` triangles that leaves G1 at cycle ``g`` writes its
-first triangle word at ``g + 24`` and its last at ``g + 23 + n``, and a block
-without triangles writes its one word at ``g + 24``, as long as triangle
-setup does not stall between the block's sort and its last word. Triangle
+an empty record buffer, ``max(4, k)`` cycles after a block that writes ``k``
+new vertices into the edge banks (see `Edge store`_), and never while all
+four credits are taken. A block with ``n >= 3`` triangles that leaves G1 at
+cycle ``g`` writes its first triangle word at ``g + 24`` and its last at
+``g + 23 + n``, and a block without triangles writes its one word at
+``g + 24``, as long as triangle setup does not stall in any cycle from
+``g + 19``, the cycle after the block's sort, to its last word. Triangle
 setup writes one word a cycle and stalls as a whole:
 
 * while the words of the blocks ahead are written (``n`` cycles for a block
@@ -266,12 +267,30 @@ setup writes one word a cycle and stalls as a whole:
 * at a block's first word, until the buffer's write bank has room for 12
   words.
 
-The triangle buffer swaps in a cycle in which its reader has finished the
-read bank, the write bank holds at least one whole block, and no block is
-half written. In an idle pipeline that is the cycle after a block's last
-word, so the next block loses a cycle when its first word comes in that
-cycle. The reader stays on a bank for ``3 * E * E / LANES`` cycles a
-triangle (96 cycles for 12 triangles at edge 4 and six lanes).
+The triangle buffer swaps in a cycle in which its reader has read the last
+word of the read bank, the write bank holds at least one whole block, and no
+block is half written. In an idle pipeline that is the cycle after a block's
+last word, so the next block loses a cycle when its first word comes in that
+cycle.
+
+The reader is the ray array's word queue, which reads ahead of the rays. It
+holds two words, counting a word whose read is in flight, and reads the next
+word in any cycle in which it holds fewer or a word leaves. From the second
+cycle after its read, a word passes its axis sets to the coefficient unit,
+one a cycle (three for a triangle, one for a block without triangles), and
+leaves with its last set. The coefficient unit has three stages, which stop
+while the last one holds a set and the queue of three sets behind it is
+full. The tiles take a set off that queue in the cycle in which they issue
+its last tile. After a swap at cycle ``s`` into an idle ray array, the reader
+therefore reads the first four words of a bank of triangles at ``s + 1``,
+``s + 2``, ``s + 5`` and ``s + 8``, and each later word in the cycle after
+the last tile of the word four places before it. The buffer can thus swap
+again long before the bank's rays end. For example, at edge 16, blocks with
+4, 12 and 12 new vertices whose records are accepted at cycles 0, 5 and 17
+write their words at 26 to 29, 31 to 42 and 44 to 55. The buffer swaps at
+30, the reader has read the first block by 38, and the second swap, at 43,
+falls under the third block's first word, so that block's ``LATENCY`` is
+38.
 
 ``LATENCY`` holds this figure for the last block with triangles (see the
 interface document, section Status registers). The specification's bound
@@ -389,8 +408,9 @@ swap. Over the twelve testbench runs the pipeline probe counted 833
 intervals of 12 cycles and 12 of 13 between blocks with 12 triangles that
 followed each other without a gap (``make probe`` at release 1.1). The lost cycle limits nothing.
 G1 is not held by it while a credit is free, so ``block_interval_cycles``
-stays at 12, and the reader, which needs at least 96 cycles for such a
-block, is still on the other bank when the delayed words are written.
+stays at 12, and the reader, which reads the last word of such a block
+only after the tiles of its first eight triangles (64 cycles at edge 4 and
+six lanes), is still on the other bank when the delayed words are written.
 
 Edge store
 ----------
@@ -434,11 +454,13 @@ A block leaves G1 at the end of a cycle only if at most four entries are
 pending after that cycle's commit and merge. The port then commits in each
 of the block's cycles G2 to G5, so every older entry is written before the
 block merges, and a merge never meets a pending entry of another word. A
-block that follows a block with ``k`` new vertices leaves G1
-``max(4, k)`` cycles after it. The Murphi model (``make model``) checks this
-rule together with the bypass and the delayed read. It shows that every
-gather returns the last value written, that no merge lands on a pending entry
-of another word, and that the pipeline always drains.
+block that follows a block with ``k`` new vertices in the banks leaves G1
+``max(4, k)`` cycles after it. A new vertex on the far faces ``x = 64`` or
+``y = 64`` is kept in flip-flops (below) and does not count in ``k``. The
+Murphi model (``make model``) checks this rule together with the bypass and
+the delayed read. It shows that every gather returns the last value written,
+that no merge lands on a pending entry of another word, and that the
+pipeline always drains.
 
 Corners at ``cx = 64`` or ``cy = 64`` lie outside the banks and are kept in
 flip-flops: 64 y-edges at ``x = 64`` and 64 x-edges at ``y = 64`` for each
