@@ -359,9 +359,24 @@ buffer is full.
 
 The ray array takes ``LANES`` consecutive rays of a triangle's stream of
 ``3 * E * E`` rays each cycle. A tile may span two axes, never two
-triangles, because ``LANES`` divides 48. An edge-8 block of six triangles
-takes ``1152 / LANES`` cycles (192 at six lanes), with no bubble between
-tiles, triangles or blocks.
+triangles, because ``LANES`` divides 48. A block without triangles takes one
+tile. An edge-8 block of six triangles takes ``1152 / LANES`` cycles (192 at
+six lanes).
+
+The tiles follow each other without a bubble only while the bitmap halves
+and the point scan keep up. The array starts each block in the half that the
+block two places earlier used, once that half is free again, ``C`` cycles
+after that block's last tile (at least 16, 19 or 61 cycles at edge 4, 8 or
+16, see `Point scan`_). The scan takes one half at a time, for at least
+``3 * W`` cycles, with ``W`` words a half. A stream of blocks of ``R`` ray
+cycles each therefore passes one block every
+``max(R, (R + C - 1) / 2, 3 * W)`` cycles, or more where hits and points
+delay the halves. At six lanes the array sets the rate for blocks with
+triangles, and in run ``workload`` each edge-8 block starts 192 cycles after
+the one before. A block without triangles (``R = 1``) can make the next
+block wait for its half. A stream of such blocks offered at full rate
+(``frontend_e4_sparse``) leaves the point port one block every 8.00 cycles
+at edge 4, 9.50 at edge 8 and 48.00 at edge 16.
 
 The ray array needs 96 cycles for an edge-4 block of 12 triangles at six
 lanes, so in a long stream of such blocks the credits set the rate and hide
@@ -389,15 +404,20 @@ Figure                              Measured  Taken over
 ``block_interval_cycles``           12        worst of the 32 intervals, every one
                                               12 cycles
 ``block_interval_mean_cycles``      12.00     mean of the same 32 intervals
-``empty_block_interval_cycles``     5.87      the last 200 of 300 blocks with two new
-                                              vertices and no triangle, offered at full
-                                              rate (run ``workload``)
+``empty_block_interval_cycles``     5.87      mean interval between acceptances at the
+                                              record port over the last 200 of 300 blocks
+                                              with two new vertices and no triangle at
+                                              edge 4 (``frontend_e4_sparse``), offered at
+                                              full rate (run ``workload``)
 ==================================  ========  =============================================
 
 The figures come from the testbench runs of the whole sign-off run 15
-(release 1.1). The stream of blocks without
-triangles is also held by the credits at times, so its figure is the rate of
-the whole pipeline for empty blocks, not the front end's 4 cycles.
+(release 1.1). The record buffer is full from the 81st block without
+triangles on, so ``empty_block_interval_cycles`` is the rate at which these
+blocks leave G1 while the triangle buffer fills. The credits pass four of
+them in 21 cycles, and G1 waits once for 132 cycles when the triangle buffer
+is full. The figure is not the rate of the whole pipeline, which passes such
+blocks one every 8.00 cycles at edge 4 (see above).
 
 Triangle setup keeps pace with the front end. A block with 12 triangles
 writes its 12 words, one a cycle, in the 12 cycles that the next such block
@@ -513,6 +533,27 @@ same cycle (a read returns the old word). It takes up to four points a cycle
 and packs them four to a beat. A block whose scan finds no point ends with
 one beat with ``m_axis_tkeep`` all zero, so every accepted record gives
 exactly one ``m_axis_tlast``.
+
+The scan takes the halves one at a time, in the order in which the array
+started them. It starts a half in the cycle after the hit merge reports it
+full, or after its last read of the other half if that comes later, and
+reads one word every three cycles. It takes the points of a word from one
+bank at a time, banks and words in order, and reads the next word only once
+it has started on the last bank with points of the current one. The half is
+free for the array two cycles after its last read. For a block without
+points, with the point port ready and the scan and the hit merge's queue
+otherwise empty, a half is free again after:
+
+=====  ============  ===================  =====================
+Edge   Words (W)     From the report      From the last tile
+=====  ============  ===================  =====================
+4      1             4                    16
+8      2             7                    19
+16     16            49                   61
+=====  ============  ===================  =====================
+
+The last column adds the 8 cycles in the lanes and the hit merge's 4 before
+its report.
 
 Clocks, resets and settings
 ===========================
