@@ -45,10 +45,11 @@ The APB slave has no wait states: ``apb_pready`` is high in the first cycle
 of every access phase and in no other cycle. Read data and ``apb_pready``
 come from registers, loaded at the end of the setup phase. An access that is
 in progress while the control side is in reset waits with ``apb_pready``
-low, and is answered in the first cycle after the reset ends. Byte
-addresses not listed read as zero and answer with ``apb_pslverr`` set. A
-write to a read-only register is ignored and answers with ``apb_pslverr``
-set.
+low. It is answered in the first cycle after the reset ends, and a write is
+then performed, so a ``CTRL.APPLY`` held through the reset sends the reset
+values. Byte addresses not listed read as zero and answer with
+``apb_pslverr`` set. A write to a read-only register is ignored and answers
+with ``apb_pslverr`` set.
 
 =======  ==========  ====  ==========  ===========================================================
 Offset   Name        Type  Reset       Fields
@@ -56,8 +57,10 @@ Offset   Name        Type  Reset       Fields
 0x000    ID          RO    0x54524331  identification
 0x004    LANES       RO    LANES       number of ray lanes
 0x008    CTRL        RW    0           bit 0 APPLY: write 1 to send the settings; reads 1 until sent
+                                       (a reload after ``rst_n`` does not set it)
 0x00C    STATUS      RO    0           bit 0 SETTINGS_VALID, bit 1 IDLE, bit 2 RANGE_ERROR
-0x010    BLOCK_EDGE  RW    1           bits 1:0 edge code: 0 is 4, 1 is 8, 2 is 16 (3 is ignored)
+0x010    BLOCK_EDGE  RW    1           bits 1:0 edge code: 0 is 4, 1 is 8, 2 is 16 (a write of 3
+                                       leaves the field unchanged)
 0x014    ORIGIN_X    RW    0           bits 15:0 frame origin x, in voxels
 0x018    ORIGIN_Y    RW    0           bits 15:0 frame origin y
 0x01C    ORIGIN_Z    RW    0           bits 15:0 frame origin z
@@ -65,6 +68,15 @@ Offset   Name        Type  Reset       Fields
 0x024    LATENCY     RO    0           bits 15:0 latency of the last block with triangles
 0x028    BLOCKS      RO    0           bits 15:0 records accepted, bits 31:16 blocks sent
 =======  ==========  ====  ==========  ===========================================================
+
+Bits outside the fields read as 0, and writes to them are ignored.
+
+A send carries the settings registers as they stand when its request rises.
+That is the cycle after the ``CTRL.APPLY`` write, or, while another send is
+still in progress, the cycle after that send's handshake has returned to
+idle. Write the settings before ``CTRL.APPLY`` and not again until APPLY
+reads 0. A setting written while APPLY reads 1 may miss the pending send,
+and a second APPLY sends it.
 
 Status registers
 ================
@@ -97,7 +109,8 @@ waits 70,000 cycles, for example behind a stalled point port, reads as
 4,464. A block without triangles leaves ``LATENCY`` unchanged. The
 specification, section Latency, gives the figure for each case.
 
-``rst_n`` clears all three registers on the clk side, and the copies follow
-at the next refresh. ``apb_presetn`` resets the copies, and they take the
-clk side's values again at the first refresh after the reset, which is
-never while ``clk`` is stopped.
+``rst_n`` clears all three registers on the clk side. The copies keep their
+last values while ``rst_n`` holds the clk side in reset and for the 63
+``clk`` cycles after it, and follow at the next refresh. ``apb_presetn``
+resets the copies, and they take the clk side's values again at the first
+refresh after the reset, which is never while ``clk`` is stopped.

@@ -609,7 +609,8 @@ with 1, or when the clk side asks for a reload after ``rst_n``. The clk side
 takes a send only with its pipeline empty: from the moment it sees the
 request, ``s_axis_tready`` is low until the blocks in flight have left the
 point port and the new settings are taken. Settings written over APB have no
-effect until the next send.
+effect until the next send whose request rises after them (see the interface
+document, section Registers).
 
 A record whose ``bx`` is not below the layer width, or whose ``by`` is not
 below the layer height, sets ``STATUS.RANGE_ERROR`` until the next ``rst_n``.
