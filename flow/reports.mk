@@ -156,3 +156,4 @@ include $(PROJECT_DIR)/flow/clock_table.mk
 report-tests:
 	python3 $(PROJECT_DIR)/tests/slack_profile_test.py
 	@$(MAKE) --no-print-directory clock-table-test
+	@$(MAKE) --no-print-directory views-hold-test

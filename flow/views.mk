@@ -17,7 +17,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v _lvs.v .spef _func.
 VIEWS_THREADS = 4
 $(VIEWS) $(VIEWS_WORK)/lef_readback.txt views views-test: private LAYOUT_THREADS = $(VIEWS_THREADS)
 
-.PHONY: views views-test views-hold
+.PHONY: views views-test views-hold views-hold-test
 
 views: $(VIEWS) $(VIEWS_WORK)/lef_readback.txt
 	python3 $(PROJECT_DIR)/flow/check_views.py --design $(PROJECT_DIR)/design.json --views $(VIEWS_DIR)
@@ -28,20 +28,21 @@ views: $(VIEWS) $(VIEWS_WORK)/lef_readback.txt
 	@echo "views: boundary check on bad models"
 	@$(BOUNDARY_TEST)
 
-# Hold the models' sessions at FF to hold slack 0
+# Hold the models' sessions at FF to the ECO's hold margin
 # Each fast model session times the whole block with the inputs driven
 # ideally, as a top that drives the model's pins ideally will time it, and
-# prints its worst hold slack. A negative slack fails unless signoff/pending
-# lists the own key model_hold. A missing or unreadable line fails.
+# prints its worst hold slack. A slack under ECO_HOLD_MARGIN fails unless
+# signoff/pending lists the own key model_hold, because a chip's flat timing
+# reads a block's hold up to 6 ps worse. A missing or unreadable line fails.
 define check_model_hold
 for mode in $(VIEW_MODES); do \
   log=$(1)/lib_$${mode}_fast.log; \
   hold=$$(sed -n "s/^views: $$mode fast setup slack .* ps, hold slack \(-\{0,1\}[0-9][0-9.]*\) ps$$/\1/p" $$log 2>/dev/null); \
   test -n "$$hold" || { echo "views: FAIL no hold slack of the $$mode fast model session in $$log"; exit 1; }; \
-  if awk "BEGIN {exit !($$hold < 0)}"; then \
+  if awk "BEGIN {exit !($$hold < $(ECO_HOLD_MARGIN))}"; then \
     if grep -q '^model_hold' $(PENDING) 2>/dev/null; then \
-      echo "views: $$mode model hold at FF $$hold ps, listed in signoff/pending as model_hold"; \
-    else echo "views: FAIL $$mode model hold at FF $$hold ps, not listed in signoff/pending"; exit 1; fi; \
+      echo "views: $$mode model hold at FF $$hold ps, under $(ECO_HOLD_MARGIN) ps, listed in signoff/pending as model_hold"; \
+    else echo "views: FAIL $$mode model hold at FF $$hold ps, under $(ECO_HOLD_MARGIN) ps, not listed in signoff/pending"; exit 1; fi; \
   else echo "views: $$mode model hold at FF $$hold ps"; fi; \
 done
 endef
@@ -50,6 +51,22 @@ endef
 VIEWS_HOLD_DIR = $(VIEWS_WORK)
 views-hold:
 	@$(call check_model_hold,$(VIEWS_HOLD_DIR))
+
+# Show the hold check failing on sessions under the margin, with nothing
+# pending, and passing on sessions over it
+VIEWS_HOLD_TEST_DIR = $(BUILD)/views_hold_test
+views-hold-test:
+	@mkdir -p $(VIEWS_HOLD_TEST_DIR)/under $(VIEWS_HOLD_TEST_DIR)/over
+	@for mode in $(VIEW_MODES); do \
+	  echo "views: $$mode fast setup slack 100.0 ps, hold slack 9.9 ps" > $(VIEWS_HOLD_TEST_DIR)/under/lib_$${mode}_fast.log; \
+	  echo "views: $$mode fast setup slack 100.0 ps, hold slack 10.0 ps" > $(VIEWS_HOLD_TEST_DIR)/over/lib_$${mode}_fast.log; \
+	done
+	@: > $(VIEWS_HOLD_TEST_DIR)/pending
+	@if $(MAKE) --no-print-directory views-hold VIEWS_HOLD_DIR=$(VIEWS_HOLD_TEST_DIR)/under PENDING=$(VIEWS_HOLD_TEST_DIR)/pending; then \
+	  echo "views-hold-test: FAIL, 9.9 ps passed"; exit 1; fi
+	@$(MAKE) --no-print-directory views-hold VIEWS_HOLD_DIR=$(VIEWS_HOLD_TEST_DIR)/over PENDING=$(VIEWS_HOLD_TEST_DIR)/pending \
+	  || { echo "views-hold-test: FAIL, 10.0 ps failed"; exit 1; }
+	@echo "views-hold-test: PASS"
 
 # Compare every boundary arc of the models with the flat block
 # Every mode and corner takes two sessions, the flat block and then a top
