@@ -684,7 +684,8 @@ runs it in twelve runs, on the RTL and on both netlists:
 ================  ===========================================================
 Run               Checks
 ================  ===========================================================
-workload          the edge-8 throughput, the rate of blocks without triangles,
+workload          the edge-8 throughput, the acceptance interval of blocks
+                  without triangles at edge 4 (see `Throughput`_),
                   ``LATENCY`` of an isolated block, the activity for power
 backpressure      random stalls on both stream ports (seeds 1 and 2)
 far               far edges over three full layers, and ``LATENCY`` after
