@@ -503,27 +503,38 @@ the lanes eight cycles after issue.
 Hit merge and bitmap
 --------------------
 
-Tile results with hits wait in a queue. All eight banks work on the oldest
-tile together. In each cycle a bank writes its pending lanes in lane order,
-up to the first one whose hit lies in another word than that of the lowest
-pending lane, in one masked write. A later lane of the lowest lane's word
-waits for the next cycle when a lane of another word sits between them, so
-such a tile takes one more cycle for each return to an earlier word. A tile
-whose hits fall into one word per bank retires in one cycle. The array
-stalls only when the queue is nearly full.
+Tile results with hits wait in a queue of 14 entries, and the two oldest
+tiles stand in registers, the head and the next tile. In each cycle a bank
+writes its pending lanes of the head in lane order, up to the first one
+whose hit lies in another word than that of the lowest pending lane, in one
+masked write. A tile therefore takes one cycle in a bank for each change of
+word among that bank's hits in lane order. A bank with no pending lane in
+the head writes the next tile's lanes by the same rule, but a next lane
+waits while the head lane of the same number is pending, because the two
+share its write slot. Once the head has written its last lane, the next
+tile takes its place with the lanes it has left. A tile whose hits fall
+into two words of one bank thus holds that bank alone for its second cycle.
+A clear by the point scan holds every bank for one cycle.
+
+The array stops issuing while the queued tiles, with one more for each of
+the last eight cycles in which it was free to issue, fill the 14 entries.
+A tile reaches the queue eight cycles after its issue, so the queue never
+overflows, and a stall ends at the latest in the cycle after a tile leaves
+the queue. While the array issues a tile every cycle, six entries are left
+for tiles that need a second cycle.
 
 A bank's hits within a tile follow the ray order, and their words change
 back only where the depth of the surface falls steeply across the tile.
 The pipeline probe (``make probe``, which watches the hit merge inside the
-design during the twelve testbench runs) counted no tile that the rule
-slowed among the 179,050 tiles with hits (at release 1.1), so the figures of
-`Throughput`_ do not depend on it.
+design during the twelve testbench runs) counted no such tile among the
+179,050 tiles with hits (at release 1.1), so writing a bank's lanes grouped
+by word would save no cycle.
 
 A half of the bitmap is handed to the point scan only when the tile that
-ends its block has left the queue in all eight banks, so every hit of the
-block has been written before the scan reads a word. The array starts a
-block in a half only when that half is free, which it is once the scan has
-issued the clear of the half's last word.
+ends its block has retired from the head, so every hit of the block has
+been written before the scan reads a word. The array starts a block in a
+half only when that half is free, which it is once the scan has issued the
+clear of the half's last word.
 
 Point scan
 ----------

@@ -30,13 +30,13 @@ module hit_merge #(
   output logic [9:0]            full_bz
 );
 
-  // Every tile goes through the queue. Four entries above the LANE_PIPE + 2
-  // kept free for the lanes absorb runs of tiles that need a second write, so
-  // the edge-8 workload never stalls the array.
+  // Every tile with a hit or a block end goes through the queue. The array stalls only while the
+  // queued tiles and those it may still deliver fill the queue, which leaves six entries for runs of
+  // tiles that need a second write while the array issues a tile every cycle.
   localparam int DEPTH = LANE_PIPE + 6;
   localparam int PTR_BITS = width_for(DEPTH - 1);
   localparam int COUNT_BITS = width_for(DEPTH);
-  localparam int STALL_LEVEL = DEPTH - LANE_PIPE - 2;
+  localparam int CREDIT_BITS = width_for(DEPTH + LANE_PIPE);
 
   function automatic int width_for(input int value);
     int bits;
@@ -58,6 +58,8 @@ module hit_merge #(
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [COUNT_BITS-1:0] queue_count;
+  logic [LANE_PIPE-1:0]  issue_window;
+  logic [CREDIT_BITS-1:0] outstanding;
   logic [21:0]         half_position [2];
 
   logic                head_valid;
@@ -65,17 +67,28 @@ module hit_merge #(
   place_t              head_place [LANES];
   logic                head_half;
   logic                head_end;
+  logic                next_valid;
+  logic [LANES-1:0]    next_pending;
+  place_t              next_place [LANES];
+  logic                next_half;
+  logic                next_end;
 
   logic                write_hold;
-  logic [LANES-1:0]    lane_write;
+  logic [7:0]          head_busy;
+  logic [LANES-1:0]    head_ready;
+  logic [LANES-1:0]    next_ready;
+  logic [LANES-1:0]    head_write;
+  logic [LANES-1:0]    next_write;
   logic [7:0]          bank_active;
   logic [3:0]          bank_word [8];
-  logic                write_half;
+  logic [7:0]          bank_half;
+  logic [7:0]          write_half;
   logic [3:0]          write_word [8];
   logic [LANES-1:0]    write_lane;
   logic [7:0]          write_bit [LANES];
   logic                head_done;
   logic                head_load;
+  logic                next_take;
   logic                queue_pop;
   logic                full_wait;
 
@@ -151,60 +164,100 @@ module hit_merge #(
     end
   end
 
-  // Stall while fewer than LANE_PIPE + 2 entries are free
-  assign merge_stall = queue_count > COUNT_BITS'(STALL_LEVEL);
-
-  // Hold the registered writes while a clear takes the write port. Clears take all eight banks at
-  // once, so the whole write stage and the head wait together.
-  assign write_hold = |(bank_wen & bank_write_busy);
-
-  // Write a lane when no lower pending lane of its bank needs another word. The writing lanes of a
-  // bank then share the word of its lowest pending lane.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic blocked;
-      blocked = write_hold;
-      for (int lower = 0; lower < lane; lower++) begin
-        if (head_pending[lower] && head_place[lower][11:9] == head_place[lane][11:9]
-            && head_place[lower][8:5] != head_place[lane][8:5]) begin
-          blocked = 1'b1;
-        end
-      end
-      lane_write[lane] = head_pending[lane] && !blocked;
+  // Count the queued tiles and one for each of the last LANE_PIPE cycles without a stall
+  // A tile issued in such a cycle reaches the queue when its bit leaves the window, so the count
+  // never falls short of what the queue must still take. A tile delivered sooner is counted twice
+  // until then, which the count's width allows for.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_window <= '0;
+      outstanding <= '0;
+    end else begin
+      issue_window <= {issue_window[LANE_PIPE-2:0], !merge_stall};
+      outstanding <= outstanding + CREDIT_BITS'(!merge_stall) + CREDIT_BITS'(in_store)
+                     - CREDIT_BITS'(issue_window[LANE_PIPE-1]) - CREDIT_BITS'(queue_pop);
     end
   end
 
-  // Find the word of each bank
+  assign merge_stall = outstanding >= CREDIT_BITS'(DEPTH);
+
+  // Hold the registered writes while a clear takes the write port. Clears take all eight banks at
+  // once, so the whole write stage, the head and the next tile wait together.
+  assign write_hold = |(bank_wen & bank_write_busy);
+
+  // Offer the lanes of both tiles
+  // A head lane goes when no lower pending lane of its bank needs another word, so the lanes of a
+  // bank share the word of its lowest pending lane. A bank with no pending head lane takes the next
+  // tile's lanes by the same rule, so a tile with two words in one bank holds only that bank. Each
+  // lane has one write slot, so a next lane also waits while its head lane is pending.
+  always_comb begin
+    head_busy = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (head_pending[lane]) begin
+        head_busy[head_place[lane][11:9]] = 1'b1;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic head_blocked;
+      logic next_blocked;
+      head_blocked = 1'b0;
+      next_blocked = head_busy[next_place[lane][11:9]] || head_pending[lane];
+      for (int lower = 0; lower < lane; lower++) begin
+        if (head_pending[lower] && head_place[lower][11:9] == head_place[lane][11:9]
+            && head_place[lower][8:5] != head_place[lane][8:5]) begin
+          head_blocked = 1'b1;
+        end
+        if (next_pending[lower] && next_place[lower][11:9] == next_place[lane][11:9]
+            && next_place[lower][8:5] != next_place[lane][8:5]) begin
+          next_blocked = 1'b1;
+        end
+      end
+      head_ready[lane] = head_pending[lane] && !head_blocked;
+      next_ready[lane] = next_pending[lane] && !next_blocked;
+    end
+  end
+
+  // Clear the pending lanes only when the write stage takes them
+  assign head_write = write_hold ? '0 : head_ready;
+  assign next_write = write_hold ? '0 : next_ready;
+
+  // Find the word and half of each bank
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       bank_active[bank] = 1'b0;
       bank_word[bank] = '0;
+      bank_half[bank] = head_busy[bank] ? head_half : next_half;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_write[lane] && head_place[lane][11:9] == bank[2:0]) begin
+        if (head_ready[lane] && head_place[lane][11:9] == bank[2:0]) begin
           bank_active[bank] = 1'b1;
           bank_word[bank] = bank_word[bank] | head_place[lane][8:5];
+        end
+        if (next_ready[lane] && next_place[lane][11:9] == bank[2:0]) begin
+          bank_active[bank] = 1'b1;
+          bank_word[bank] = bank_word[bank] | next_place[lane][8:5];
         end
       end
     end
   end
 
-  // Register the writes by lane and spread them to the bank masks after the register
+  // Register the writes by slot and spread them to the bank masks after the register
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_wen <= '0;
       write_lane <= '0;
     end else if (!write_hold) begin
       bank_wen <= bank_active;
-      write_lane <= lane_write;
+      write_lane <= head_ready | next_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!write_hold) begin
-      write_half <= head_half;
+      write_half <= bank_half;
       write_word <= bank_word;
       for (int lane = 0; lane < LANES; lane++) begin
-        write_bit[lane] <= {head_place[lane][11:9], head_place[lane][4:0]};
+        write_bit[lane] <= head_pending[lane] ? {head_place[lane][11:9], head_place[lane][4:0]}
+                                              : {next_place[lane][11:9], next_place[lane][4:0]};
       end
     end
   end
@@ -218,33 +271,62 @@ module hit_merge #(
       end
     end
     for (int bank = 0; bank < 8; bank++) begin
-      bank_waddr[5*bank +: 5] = {write_half, write_word[bank]};
+      bank_waddr[5*bank +: 5] = {write_half[bank], write_word[bank]};
     end
   end
 
   // Retire the head once every hit has gone to the write registers. A block end waits until the
   // previous block end has been reported.
-  assign head_done = head_valid && (head_pending & ~lane_write) == '0 && !(head_end && full_wait);
+  assign head_done = head_valid && (head_pending & ~head_write) == '0 && !(head_end && full_wait);
   assign head_load = !head_valid || head_done;
-  assign queue_pop = head_load && queue_count != '0;
+  assign queue_pop = queue_count != '0 && (head_load || !next_valid);
+  assign next_take = queue_pop && (next_valid || !head_load);
 
+  // Move the next tile to the head with its lanes still pending, and the oldest queued tile to next
+  // A queued tile goes straight to an empty head, so that a block end reaches the head as early as
+  // without the next tile.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       head_pending <= '0;
-    end else if (head_load) begin
-      head_valid <= queue_count != '0;
-      head_pending <= queue_count != '0 ? queue_hit[read_ptr] : '0;
+      next_valid <= 1'b0;
+      next_pending <= '0;
     end else begin
-      head_pending <= head_pending & ~lane_write;
+      if (head_load && next_valid) begin
+        head_valid <= 1'b1;
+        head_pending <= next_pending & ~next_write;
+      end else if (head_load) begin
+        head_valid <= queue_count != '0;
+        head_pending <= queue_count != '0 ? queue_hit[read_ptr] : '0;
+      end else begin
+        head_pending <= head_pending & ~head_write;
+      end
+      if (next_take) begin
+        next_valid <= 1'b1;
+        next_pending <= queue_hit[read_ptr];
+      end else if (head_load) begin
+        next_valid <= 1'b0;
+        next_pending <= '0;
+      end else begin
+        next_pending <= next_pending & ~next_write;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (head_load && next_valid) begin
+      head_place <= next_place;
+      head_half <= next_half;
+      head_end <= next_end;
+    end else if (queue_pop && !next_take) begin
       head_place <= queue_place[read_ptr];
       head_half <= queue_half[read_ptr];
       head_end <= queue_end[read_ptr];
+    end
+    if (next_take) begin
+      next_place <= queue_place[read_ptr];
+      next_half <= queue_half[read_ptr];
+      next_end <= queue_end[read_ptr];
     end
   end
 

@@ -32,11 +32,11 @@ module pipeline_probe;
     end
   end
 
-  // Count the cycles each tile of the hit merge needs
+  // Count the cycles each tile of the hit merge needs on its own
   // The write select lets a lane write only when no lower pending lane of its
   // bank holds another word; the count with every lane of the lowest pending
-  // lane's word written together is kept beside it.
-  bit     head_loaded = 1'b0;
+  // lane's word written together is kept beside it. Tiles are counted as they
+  // leave the queue, because a tile reaches the head with some lanes written.
   longint tiles = 0;
   longint slow_tiles = 0;
   longint select_cycles = 0;
@@ -75,11 +75,13 @@ module pipeline_probe;
   endfunction
 
   always @(posedge bench.clk) begin
-    if (head_loaded && bench.dut.u_hit_merge.head_valid) begin
+    if (bench.dut.u_hit_merge.queue_pop) begin
       int actual;
       int grouped;
-      actual = tile_cycles(bench.dut.u_hit_merge.head_pending, bench.dut.u_hit_merge.head_place, 1'b0);
-      grouped = tile_cycles(bench.dut.u_hit_merge.head_pending, bench.dut.u_hit_merge.head_place, 1'b1);
+      int entry;
+      entry = int'(bench.dut.u_hit_merge.read_ptr);
+      actual = tile_cycles(bench.dut.u_hit_merge.queue_hit[entry], bench.dut.u_hit_merge.queue_place[entry], 1'b0);
+      grouped = tile_cycles(bench.dut.u_hit_merge.queue_hit[entry], bench.dut.u_hit_merge.queue_place[entry], 1'b1);
       if (actual > 0) begin
         tiles++;
         select_cycles += actual;
@@ -88,7 +90,6 @@ module pipeline_probe;
           slow_tiles++;
       end
     end
-    head_loaded = bench.dut.u_hit_merge.queue_pop;
   end
 
   // Report at the end of the run

@@ -64,6 +64,8 @@ module hit_merge_tb #(
   int     blocks_made = 0;
   int     blocks_checked = 0;
   int     stall_cycles = 0;
+  int     stall_run = 0;
+  int     longest_stall_run = 0;
   int     busy_holds = 0;
   int     late_write_cycle = -1;
   int     directed_full_cycle = -1;
@@ -145,6 +147,47 @@ module hit_merge_tb #(
     expected.push_back(block);
   endtask
 
+  // Make a block of tiles that each hit two words of one bank
+  // The lower half of the lanes hits word 0 and the upper half word 1 of bank 0, or of banks 0 and
+  // 4 in turn, at edge 8.
+  task automatic make_two_word_block(input int tiles, input bit alternate, input logic half);
+    block_t block;
+    int     split;
+    split = LANES / 2;
+    block.position = 22'($urandom);
+    for (int w = 0; w < 16; w++) begin
+      for (int b = 0; b < 8; b++) block.bits[w][b] = '0;
+    end
+    for (int t = 0; t < tiles; t++) begin
+      tile_t tile;
+      int    x_odd;
+      x_odd = alternate ? t % 2 : 0;
+      tile.half = half;
+      tile.last = t == tiles - 1;
+      tile.position = block.position;
+      tile.hit = '1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int slot;
+        int x;
+        int y;
+        int z;
+        int bank;
+        int word;
+        int bit_index;
+        slot = lane < split ? lane : lane - split;
+        x = 2 * (slot % 4) + x_odd;
+        y = 2 * (slot / 4);
+        z = lane < split ? 0 : 4;
+        tile.voxel[12*lane +: 12] = {4'(z), 4'(y), 4'(x)};
+        place(tile.voxel[12*lane +: 12], 2'd1, bank, word, bit_index);
+        block.bits[word][bank][bit_index] = 1'b1;
+      end
+      to_issue.push_back(tile);
+    end
+    expected.push_back(block);
+    blocks_made++;
+  endtask
+
   // Array model: issue unless stalled, deliver after the lane delay
   initial begin
     int  next_half;
@@ -184,6 +227,12 @@ module hit_merge_tb #(
         if (tile.last) next_half = 1 - next_half;
       end
     end
+  end
+
+  // Time the longest run of stalled cycles
+  always @(negedge clk) begin
+    stall_run = merge_stall ? stall_run + 1 : 0;
+    if (stall_run > longest_stall_run) longest_stall_run = stall_run;
   end
 
   // Note full halves in order
@@ -321,6 +370,40 @@ module hit_merge_tb #(
     end
     $display("next block started at cycle %0d, queued hit written at %0d, half reported full at %0d",
              release_cycle, late_write_cycle, directed_full_cycle);
+
+    // Two-word tiles in banks 0 and 4 in turn, which the banks write side by side
+    edge_code <= 2'd1;
+    @(negedge clk);
+    begin
+      int stalls_before;
+      stalls_before = stall_cycles;
+      make_two_word_block(40, 1'b1, 1'b0);
+      drain();
+      if (stall_cycles != stalls_before) begin
+        $error("two-word tiles in alternate banks stalled the array for %0d cycles",
+               stall_cycles - stalls_before);
+        errors++;
+      end
+      $display("two-word tiles in banks 0 and 4: %0d stall cycles", stall_cycles - stalls_before);
+
+      // Two-word tiles all in bank 0 fill the queue. Each tile then retires two cycles after the
+      // one before, and the array must go on as soon as a tile leaves.
+      stalls_before = stall_cycles;
+      longest_stall_run = 0;
+      make_two_word_block(40, 1'b0, 1'b1);
+      drain();
+      if (stall_cycles == stalls_before) begin
+        $error("two-word tiles in bank 0 never filled the queue");
+        errors++;
+      end
+      if (longest_stall_run > 2) begin
+        $error("the array stalled for %0d cycles in a row behind tiles that retire every two cycles",
+               longest_stall_run);
+        errors++;
+      end
+      $display("two-word tiles in bank 0: %0d stall cycles, at most %0d in a row",
+               stall_cycles - stalls_before, longest_stall_run);
+    end
 
     repeat (10) @(negedge clk);
     if (errors == 0 && blocks_checked == blocks_made && stall_cycles > 0 && busy_holds > 0) begin
