@@ -9,7 +9,8 @@ A second reading of the plan added rows 9 to 13. A reading of the clock
 gating plan of release 1.2 against the RTL and the flow added rows P1 to P5.
 A reading of the 1.6 GHz plan of release 1.3 against the locked testbench,
 the RTL and the slack profile of release 1.2.1 added rows S1 to S5. The
-layouts of release 1.3 at 0.625 ns added rows L1 and L2.
+layouts of release 1.3 at 0.625 ns added rows L1 and L2. Directed cases
+on the RTL of release 1.3 added rows R1 to R3.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +261,39 @@ layouts of release 1.3 at 0.625 ns added rows L1 and L2.
        between its banks.
      - The flow's overflow check after global route; the open item
        ``global_route_overflow`` in ``signoff/pending``.
+   * - R1
+     - ``rst_n`` while a send is pending (request high, acknowledge low),
+       with settings written since without APPLY. After its wait the clk
+       side takes the pending request, whose hold was loaded before the
+       reset, and ``settings_valid`` drops the reload request, so blocks run
+       on the old settings while the registers read the new ones.
+     - high
+     - The clk side acknowledges without taking a send request that it has
+       not seen low since its reset, so the APB side then starts the reload
+       from its registers. Row 13 covers the acknowledge side.
+     - Control unit testbench (``make unit-tests``), scenario ``rst_n`` over
+       a pending send, eight trials of 4 to 23 cycles.
+   * - R2
+     - ``apb_presetn`` while ``clk`` is stopped after the clk side has seen
+       a send request. The request falls unseen, and a send written after
+       the reset reloads the hold register, which the clk side can take at
+       its first edge after ``clk`` restarts with no synchronizer margin.
+     - medium
+     - None in the RTL. The specification requires ``clk`` to run while
+       ``apb_presetn`` is asserted (section Crossings), and the integration
+       notes repeat it.
+     - Not testable in a two-state simulation.
+   * - R3
+     - Dense edge-8 blocks in which a tile's hits in one bank fall into two
+       words. The whole head waits for that bank, and a stall lasted until
+       the lanes had drained, so shape A took 202 cycles at six lanes and
+       shape B 83 at sixteen, against 192 and 72.
+     - medium
+     - The hit merge keeps the next tile beside the head, and a bank with
+       nothing pending in the head writes the next tile's lanes. The array
+       stalls only while the queue and the tiles in the lanes fill it.
+       Edge-16 blocks still miss, because a tile can hit up to eight words
+       of one bank.
+     - Rate testbench (``make rate-sim``, own key ``ray_rate``); hit merge
+       unit testbench; the open item ``ray_rate_e16`` in
+       ``signoff/pending``.
