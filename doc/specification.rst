@@ -865,12 +865,16 @@ front-end changes the global route of run 30 met setup at SS (+0.6 ps),
 and the arithmetic units no longer held its worst paths.
 
 The RTL of release 1.3 was frozen at commit 8cb09e8, the RTL that run 30
-laid out and signed off at 625 ps. Two changes followed, each for a miss in
-a report: commit 4846624 keeps the ready one select deep at the port
+laid out and signed off at 625 ps. Four changes followed. Two were for a
+miss in a layout: commit 4846624 keeps the ready one select deep at the port
 registers, because the views' model hold at FF missed by 7.1 ps in run 30,
 and commit e900e5d clocks the keep and last registers from the data
 registers' gate, because run 37's model hold missed by 0.24 ps on a keep
-register on the free clock. Both are described below.
+register on the free clock. Both are described below. Two were for faults
+found by directed cases: commit ed45e74 acknowledges without taking a send
+request that the clk side has not seen low since ``rst_n`` (see `Resets`_),
+and commit edf04b0 lets the hit merge write the next tile in banks that the
+head leaves idle (see `Hit merge and bitmap`_).
 
 The ready of the point port leaves the narrowest window of the block. Its
 setup at SS counts 355 ps of input delay and the stated driver, and runs
