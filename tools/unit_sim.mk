@@ -16,9 +16,9 @@ define unit_sim_run
   test "$$(cat $(1).rc)" = 0 && grep -q '^BENCH PASS' $(1).log
 endef
 
-.PHONY: unit-tests unit-control rate-sim
+.PHONY: unit-tests unit-control unit-hit-merge rate-sim
 
-unit-tests: unit-control
+unit-tests: unit-control unit-hit-merge
 
 # Control domain
 unit-control:
@@ -27,6 +27,20 @@ unit-control:
 	@cd $(PROJECT_DIR) && if $(call unit_sim_run,$(UNIT_SIM_DIR)/control_tb,--top control_tb -f tests/unit/control_tb.f); \
 	  then echo "unit_sim: control_tb PASS"; \
 	  else echo "unit_sim: control_tb FAIL, log in $(UNIT_SIM_DIR)/control_tb.log"; exit 1; fi
+
+# Hit merge and bitmap
+HIT_MERGE_LANES ?= 6 16
+
+unit-hit-merge:
+	@mkdir -p $(UNIT_SIM_DIR)
+	@cd $(PROJECT_DIR) && status=0; \
+	  for lanes in $(HIT_MERGE_LANES); do \
+	    echo "unit_sim: hit_merge_tb at $$lanes lanes"; \
+	    if $(call unit_sim_run,$(UNIT_SIM_DIR)/hit_merge_tb_$$lanes,--top hit_merge_tb -G LANES=$$lanes -f tests/unit/hit_merge_tb.f); \
+	    then echo "unit_sim: hit_merge_tb at $$lanes lanes PASS"; \
+	    else echo "unit_sim: hit_merge_tb at $$lanes lanes FAIL, log in $(UNIT_SIM_DIR)/hit_merge_tb_$$lanes.log"; status=1; fi; \
+	  done; \
+	  exit $$status
 
 # Ray array rate on dense edge-8 blocks
 RATE_SIM_DIR ?= $(BUILD)/rate_sim
