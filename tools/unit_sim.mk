@@ -16,7 +16,7 @@ define unit_sim_run
   test "$$(cat $(1).rc)" = 0 && grep -q '^BENCH PASS' $(1).log
 endef
 
-.PHONY: unit-tests unit-control unit-hit-merge rate-sim
+.PHONY: unit-tests unit-control unit-hit-merge rate-sim rate-sim-e16
 
 unit-tests: unit-control unit-hit-merge
 
@@ -42,22 +42,28 @@ unit-hit-merge:
 	  done; \
 	  exit $$status
 
-# Ray array rate on dense edge-8 blocks
+# Ray array rate on dense blocks
+# rate-sim-e16 is kept apart because edge-16 blocks still miss the rate.
 RATE_SIM_DIR ?= $(BUILD)/rate_sim
 RATE_SIM_LANES ?= 6 16
 RATE_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
-RATE_SOURCES = $(RATE_CELLS) $(wildcard $(PROJECT_DIR)/sim/macros/*.sv) $(RTL_PATHS) $(PROJECT_DIR)/tests/rate/rate_tb.sv
+RATE_DESIGN = $(RATE_CELLS) $(wildcard $(PROJECT_DIR)/sim/macros/*.sv) $(RTL_PATHS)
 
-rate-sim:
+rate-sim: RATE_EDGE = 8
+rate-sim-e16: RATE_EDGE = 16
+
+rate-sim rate-sim-e16:
 	@mkdir -p $(RATE_SIM_DIR)
-	@echo "rate_sim: cases from the model"
-	python3 $(PROJECT_DIR)/tests/rate/rate_cases.py --out $(RATE_SIM_DIR)/cases
+	@echo "rate_sim: edge-$(RATE_EDGE) cases from the model"
+	python3 $(PROJECT_DIR)/tests/rate/rate_cases.py --edge $(RATE_EDGE) --out $(RATE_SIM_DIR)/cases_e$(RATE_EDGE)
 	@status=0; \
 	  for lanes in $(RATE_SIM_LANES); do \
-	    echo "rate_sim: rate_tb at $$lanes lanes"; \
-	    if $(call unit_sim_run,$(RATE_SIM_DIR)/lanes_$$lanes,--top rate_tb -G LANES=$$lanes $(RATE_SOURCES) +case_dir=$(RATE_SIM_DIR)/cases); \
-	    then echo "rate_sim: $$lanes lanes PASS"; \
-	    else echo "rate_sim: $$lanes lanes FAIL, log in $(RATE_SIM_DIR)/lanes_$$lanes.log"; status=1; fi; \
+	    log=$(RATE_SIM_DIR)/e$(RATE_EDGE)_lanes_$$lanes; \
+	    echo "rate_sim: rate_tb at edge $(RATE_EDGE) and $$lanes lanes"; \
+	    if $(call unit_sim_run,$$log,--top rate_tb -G LANES=$$lanes -G EDGE=$(RATE_EDGE) $(RATE_DESIGN) $(PROJECT_DIR)/tests/rate/rate_tb.sv +case_dir=$(RATE_SIM_DIR)/cases_e$(RATE_EDGE)); \
+	    then echo "rate_sim: edge $(RATE_EDGE), $$lanes lanes PASS"; \
+	    else echo "rate_sim: edge $(RATE_EDGE), $$lanes lanes FAIL, log in $$log.log"; status=1; fi; \
 	  done; \
 	  exit $$status
+
