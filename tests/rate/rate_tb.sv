@@ -2,13 +2,15 @@
 `timescale 1ns/1ps
 
 module rate_tb #(
-  parameter int LANES = 6
+  parameter int LANES = 6,
+  parameter int EDGE = 8
 );
 
   localparam real CLK_PERIOD = 0.709;
   localparam int COPIES = 16;
   localparam int TIMED = 10;
-  localparam int MAX_BEATS = 1024;
+  localparam int MAX_BEATS = 2048;
+  localparam int EDGE_CODE = EDGE == 16 ? 2 : EDGE == 8 ? 1 : 0;
 
   localparam logic [11:0] ADDR_LANES = 12'h004;
   localparam logic [11:0] ADDR_CTRL = 12'h008;
@@ -126,8 +128,9 @@ module rate_tb #(
     points = int'(case_config[2]);
     record_count = int'(case_config[3]);
     beat_count = int'(case_config[4]);
-    if ($isunknown(case_config[4]) || case_config[0] !== 32'd1 || record_count != COPIES || beat_count > MAX_BEATS)
-      fail($sformatf("case %s is missing or not an edge-8 case of %0d records", name, COPIES));
+    if ($isunknown(case_config[4]) || case_config[0] !== 32'(EDGE_CODE) || record_count != COPIES
+        || beat_count > MAX_BEATS)
+      fail($sformatf("case %s is missing or not an edge-%0d case of %0d records", name, EDGE, COPIES));
   endtask
 
   // Count cycles and watch the point port
@@ -138,6 +141,8 @@ module rate_tb #(
   int points_seen = 0;
   int beat_errors = 0;
   bit watching = 1'b0;
+  int half_waits = 0;
+  int merge_stalls = 0;
 
   function automatic logic [191:0] kept(input logic [191:0] data, input logic [23:0] keep);
     logic [191:0] result;
@@ -145,6 +150,16 @@ module rate_tb #(
       result[8 * i +: 8] = keep[i] ? data[8 * i +: 8] : 8'h00;
     return result;
   endfunction
+
+  // Count the cycles in which the array holds a tile for a free half or for the hit merge
+  always @(posedge clk) begin
+    if (watching && dut.u_ray_array.set_count != 2'd0) begin
+      if (dut.u_ray_array.block_start && !dut.half_free[dut.u_ray_array.next_half])
+        half_waits++;
+      if (dut.merge_stall)
+        merge_stalls++;
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -187,11 +202,13 @@ module rate_tb #(
     load_case(directory, name);
     if (errors != errors_before)
       return;
-    bound = 3 * 8 * 8 * triangles / LANES;
+    bound = 3 * EDGE * EDGE * triangles / LANES;
     beats_seen = 0;
     blocks_seen = 0;
     points_seen = 0;
     beat_errors = 0;
+    half_waits = 0;
+    merge_stalls = 0;
     watching = 1'b1;
     $display("rate_tb: %s at %0d lanes, %0d triangles and %0d points a block, bound %0d cycles",
              name, LANES, triangles, points, bound);
@@ -239,6 +256,8 @@ module rate_tb #(
     spacing = real'(span) / TIMED;
     $display("rate_tb: %s at %0d lanes: tlast spacing %0.1f cycles (intervals %0d to %0d), bound %0d, %0d points",
              name, LANES, spacing, shortest, longest, bound, points_seen);
+    $display("rate_tb: %s at %0d lanes: array held %0d cycles by the hit merge and %0d for a free half",
+             name, LANES, merge_stalls, half_waits);
     if (span > longint'(bound) * TIMED)
       fail($sformatf("%s at %0d lanes: tlast spacing %0.1f cycles over the last %0d blocks, above %0d",
                      name, LANES, spacing, TIMED, bound));
@@ -246,6 +265,7 @@ module rate_tb #(
 
   // Tests
   string case_dir = "build/rate_sim/cases";
+  string case_names [$];
   logic [31:0] data;
 
   initial begin
@@ -260,25 +280,30 @@ module rate_tb #(
     if (data !== 32'(LANES))
       fail($sformatf("LANES reads %0d", data));
 
-    // Program edge 8
-    apb_write(ADDR_BLOCK_EDGE, 32'd1);
+    // Program the edge
+    if (EDGE == 16)
+      case_names = '{"shape_e16"};
+    else if (EDGE == 8)
+      case_names = '{"shape_a", "shape_b", "four_triangles"};
+    else
+      fail($sformatf("no cases at edge %0d", EDGE));
+    apb_write(ADDR_BLOCK_EDGE, 32'(EDGE_CODE));
     apb_write(ADDR_CTRL, 32'd1);
     wait_settings();
     apb_read(ADDR_BLOCK_EDGE, data);
-    if (data !== 32'd1)
+    if (data !== 32'(EDGE_CODE))
       fail($sformatf("BLOCK_EDGE reads %0d", data));
     wait (s_axis_tready === 1'b1);
-    $display("rate_tb: edge 8 in force");
+    $display("rate_tb: edge %0d in force", EDGE);
 
-    run_case(case_dir, "shape_a");
-    run_case(case_dir, "shape_b");
-    run_case(case_dir, "four_triangles");
+    foreach (case_names[c])
+      run_case(case_dir, case_names[c]);
 
     // Check the block counters
     repeat (20) @(posedge apb_pclk);
     apb_read(ADDR_BLOCKS, data);
-    if (data !== {16'(3 * COPIES), 16'(3 * COPIES)})
-      fail($sformatf("BLOCKS reads %h, expected %0d accepted and sent", data, 3 * COPIES));
+    if (data !== {16'(case_names.size() * COPIES), 16'(case_names.size() * COPIES)})
+      fail($sformatf("BLOCKS reads %h, expected %0d accepted and sent", data, case_names.size() * COPIES));
 
     if (errors == 0)
       $display("BENCH PASS");
