@@ -16,7 +16,7 @@ define unit_sim_run
   test "$$(cat $(1).rc)" = 0 && grep -q '^BENCH PASS' $(1).log
 endef
 
-.PHONY: unit-tests unit-control unit-hit-merge rate-sim rate-sim-e16
+.PHONY: unit-tests unit-control unit-hit-merge rate-sim rate-sim-e16 throughput-probe
 
 unit-tests: unit-control unit-hit-merge
 
@@ -67,3 +67,20 @@ rate-sim rate-sim-e16:
 	  done; \
 	  exit $$status
 
+# Throughput of blocks without triangles
+# The probe prints the figures of the specification's sections Throughput and
+# Point scan, and fails when one breaks the rule that the section gives for it.
+THROUGHPUT_PROBE_LANES ?= 6
+THROUGHPUT_PROBE_CASES ?= $(PROJECT_DIR)/tests/cases
+
+throughput-probe:
+	@mkdir -p $(RATE_SIM_DIR)
+	@status=0; \
+	  for lanes in $(THROUGHPUT_PROBE_LANES); do \
+	    log=$(RATE_SIM_DIR)/throughput_lanes_$$lanes; \
+	    echo "throughput_probe: $$lanes lanes"; \
+	    if $(call unit_sim_run,$$log,--top throughput_probe -G LANES=$$lanes $(RATE_DESIGN) $(PROJECT_DIR)/tests/rate/throughput_probe.sv +case_dir=$(THROUGHPUT_PROBE_CASES)); \
+	    then echo "throughput_probe: $$lanes lanes PASS"; \
+	    else echo "throughput_probe: $$lanes lanes FAIL, log in $$log.log"; status=1; fi; \
+	  done; \
+	  exit $$status
