@@ -376,7 +376,8 @@ triangles, and in run ``workload`` each edge-8 block starts 192 cycles after
 the one before. A block without triangles (``R = 1``) can make the next
 block wait for its half. A stream of such blocks offered at full rate
 (``frontend_e4_sparse``) leaves the point port one block every 8.00 cycles
-at edge 4, 9.50 at edge 8 and 48.00 at edge 16.
+at edge 4, 9.50 at edge 8 and 48.00 at edge 16, as ``make throughput-probe``
+measures over the last 200 of 300 blocks.
 
 The ray array needs 96 cycles for an edge-4 block of 12 triangles at six
 lanes, so in a long stream of such blocks the credits set the rate and hide
@@ -553,7 +554,8 @@ bank at a time, banks and words in order, and reads the next word only once
 it has started on the last bank with points of the current one. The half is
 free for the array two cycles after its last read. For a block without
 points, with the point port ready and the scan and the hit merge's queue
-otherwise empty, a half is free again after:
+otherwise empty, a half is free again after the following cycles, which
+``make throughput-probe`` measures:
 
 =====  ============  ===================  =====================
 Edge   Words (W)     From the report      From the last tile
