@@ -248,6 +248,8 @@ ci:
 	@echo "ci: unit and rate testbenches"
 	@$(MAKE) --no-print-directory unit-tests
 	@$(OWN_CHECK) --key ray_rate -- $(MAKE) --no-print-directory rate-sim
+	@$(OWN_CHECK) --key ray_rate_e16 -- $(MAKE) --no-print-directory rate-sim-e16
+	@$(MAKE) --no-print-directory throughput-probe
 	@echo "ci: report scripts on bad inputs"
 	@$(MAKE) --no-print-directory report-tests
 	@echo "ci: layout to the final database"
