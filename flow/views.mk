@@ -78,15 +78,16 @@ BOUNDARY_TOLERANCE = 5
 # The models fold the capture clock's latency into the reset inputs' setup
 # arcs, so a top that bounds rst_n and apb_presetn with the SDC's
 # set_max_delay -ignore_clock_latency sees them about one clock latency
-# better than the flat block does. A model's input pin carries only a
-# capacitance, so the top's driver sees the pin's inner wire as one lumped
-# load: on scan_in[7], whose inner net is the longest of the scan inputs,
-# hold reads 7.8 to 9.7 ps better and setup 7.2 to 7.7 ps worse on the model
-# than on the flat block, in both modes at both corners (run 39). Its flat
-# slacks are 130 ps of hold at SS, 54 ps at FF and 30 ps of setup at SS in
-# func. Every record input is within the tolerance in run 39. A miss is listed as [SCOPE:]GROUP:CHECK or
-# [SCOPE:]PORT:CHECK, with a mode, a corner or both (func_slow) as its scope.
-BOUNDARY_MISSES = reset:input_setup scan_in[7]:input_setup scan_in[7]:input_hold
+# better than the flat block does. The models also drop the functional SDC's
+# bound from the scan inputs into the control domain, which has -to, so a
+# scan input whose chain starts at a control register (scan_in[10] in run
+# 43) shows its setup arc against apb_pclk without the bound. A model's
+# input pin carries only a capacitance, so the top's driver sees the pin's
+# inner wire as one lumped load: on scan_in[5] hold reads 6.5 ps better on
+# the model than on the flat block at SS in both modes (run 43; scan_in[7]
+# in run 39). A miss is listed as [SCOPE:]GROUP:CHECK or [SCOPE:]PORT:CHECK,
+# with a mode, a corner or both (func_slow) as its scope.
+BOUNDARY_MISSES = reset:input_setup func:scan_in[10]:input_setup slow:scan_in[5]:input_hold
 BOUNDARY_CHECK = python3 $(PROJECT_DIR)/flow/check_boundary.py --design $(DESIGN_NAME) --views $(VIEWS_DIR) \
   --odb $(VIEWS_ODB) --constraints $(PROJECT_DIR)/constraints --tech-lef $(firstword $(LEF_FILES)) \
   --slow-libraries "$(call view_libraries,SLOW_LIB_FILES)" --fast-libraries "$(call view_libraries,FAST_LIB_FILES)" \
