@@ -124,8 +124,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 
 # Registers that synthesis recodes
 [[retimed]]
-registers = ["u_block_assembly.angle_9[49]", "u_block_assembly.quadrant_5[15]", "u_block_assembly.quadrant_pipe[6][15]", "u_block_assembly.quadrant_pipe[7][15]", "u_block_assembly.quadrant_pipe[8][15]"]
-reason = "the rtl check finds no partner for bit 1 of vertex 4 in the quadrant stages (flattened bit 15 in the RTL, [4][1] in the netlist), so the pseudo-angle bit that they feed, angle_9[49], reads as differing; the project's equivalence check proves the routed netlist equal to the RTL"
+registers = ["u_block_assembly.angle_9[9]", "u_block_assembly.quadrant_5[23]", "u_block_assembly.quadrant_pipe[6][23]", "u_block_assembly.quadrant_pipe[7][23]", "u_block_assembly.quadrant_pipe[8][23]"]
+reason = "the rtl check finds no partner for bit 1 of vertex 0 in the quadrant stages (flattened bit 23 in the RTL, [0][1] in the netlist), so the pseudo-angle bit that they feed, angle_9[9], reads as differing; the project's equivalence check proves the routed netlist equal to the RTL"
 
 # Built views
 [vars]
