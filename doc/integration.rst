@@ -582,42 +582,55 @@ power and the drop. The SDC files source the sign-off helper that defines
 the mean clock arrival, so read them only where that helper is installed,
 or replace the reference with the arrivals given in `Reference point`_.
 
-The 1.6 GHz layout (run 39)
+The 1.6 GHz layout (run 43)
 ===========================
 
-Run 39 lays out the RTL of the 1.6 GHz grade with ``clk`` at 625 ps, in the
+Run 43 lays out the RTL of the 1.6 GHz grade with ``clk`` at 625 ps, in the
 same outline, with the same pins, edges and port budgets in ps: the
 decoder's 280 ps on the record port and the channel's 355 ps on the point
 port are absolute, so the block's share of each is 84 ps shorter than at
-709 ps (345 and 270 ps, clock uncertainty included). That layout is not a release: ``signoff/pending``
-lists its global route, and release 1.2.1 above stays the part to
-integrate. The figures below let a chip plan for the faster grade.
+709 ps (345 and 270 ps, clock uncertainty included). That layout is not a
+release: ``signoff/pending`` lists its global route, the timing models'
+hold and the ray rate of dense edge-16 blocks, and release 1.2.1 above
+stays the part to integrate. The figures below let a chip plan for the
+faster grade.
 
-Run 39 layout (make port-report), worst slack of each port group, in ps,
+Run 43 layout (make port-report), worst slack of each port group, in ps,
 with the budgets above, from the SPEF of the sign-off extraction at each
 corner; the scan ports in shift, the rest in func. The register mean clock
-arrival is 295.7 ps at SS and 176.0 ps at FF.
+arrival is 286.2 ps at SS and 170.0 ps at FF.
 
 =====================  ==========  ==========  ==========  ==========
 Ports                  Setup, SS   Hold, SS    Setup, FF   Hold, FF
 =====================  ==========  ==========  ==========  ==========
-record inputs          9.7         59.4        153.3       17.3
-``s_axis_tready``      67.1        166.2       179.8       90.9
-point outputs          55.5        68.2        143.5       31.8
-``m_axis_tready``      4.1         56.6        112.1       24.5
-APB inputs             4136.5      120.0       4690.3      55.8
-APB outputs            4822.7      131.2       5026.3      62.3
-``scan_in``            7685.4      48.5        7837.5      19.8
-``scan_out``           7723.2      90.0        7836.0      32.0
+record inputs          35.7        55.3        148.2       14.7
+``s_axis_tready``      36.3        179.5       165.6       95.1
+point outputs          47.1        59.6        136.1       25.2
+``m_axis_tready``      8.5         54.8        114.7       24.9
+APB inputs             4430.0      65.2        4829.9      23.1
+APB outputs            4815.7      115.0       5015.3      50.0
+``scan_in``            7705.8      34.2        7840.4      14.8
+``scan_out``           7704.6      66.2        7828.3      19.3
 =====================  ==========  ==========  ==========  ==========
 
-``m_axis_tready`` has the least setup margin at SS, into the keep register
-``u_point_scan.m_axis_tkeep[14]``, and the record inputs come next. With
-the inputs driven ideally, as the timing models assume, the fast model
-sessions read a worst hold slack of +1.6 ps (func) and +2.1 ps (shift) over
-every path of the block, on the ready into the port registers, so a chip
-that drives ``m_axis_tready`` from a register clocked at the mean arrival
-through less delay than the stated driver keeps that hold. The views'
-boundary check compared 3,752 arcs of the four models with the flat block,
-and all but the reset inputs' setup and the arcs of ``scan_in[7]``, whose
-long inner net the models lump into one pin load, agree within 5 ps.
+``m_axis_tready`` has the least setup margin at SS, into the data register
+``u_point_scan.m_axis_tdata[17]``, and the record inputs come next.
+
+With the inputs driven ideally, as the timing models assume, the fast model
+sessions read a worst hold slack of +6.0 ps (func) and +5.5 ps (shift) over
+every path of the block, on the ready into the point port registers. That is
+short of the 10 ps that the layout keeps for hold, because a chip's flat
+timing can read a block's hold up to 6 ps worse than the block alone, and
+``signoff/pending`` lists it as ``model_hold``. The ready's setup at SS and
+its hold at FF leave a window of about 14 ps in this layout, and a hold cell
+costs about twice its FF delay at SS, so the layout cannot add the delay.
+Add at least 4.5 ps of delay at FF on ``m_axis_tready``, counted from the
+block's mean clock arrival, for example by driving it through a cell no
+faster than the stated driver ``BUFx2_ASAP7_75t_R``, with which the ready
+reads +24.9 ps of hold at FF.
+
+The views' boundary check compared 3,750 arcs of the four models with the
+flat block. All but the reset inputs' setup, the setup of ``scan_in[10]``
+in func, whose chain starts at a control register and whose bound into
+the control domain the models leave out, and the hold of ``scan_in[5]`` at
+SS, whose inner net the models lump into one pin load, agree within 5 ps.
