@@ -756,7 +756,8 @@ was answered as follows:
 In run 15 the check caught 30 of 30 over the whole RTL (two more proved
 equivalent) and 19 of 20 in control logic, mutant 107 the one survivor. Run
 20, on the gated RTL, gave the same counts with the same survivor, now
-drawn as mutant 106.
+drawn as mutant 106, and run 43, on the RTL with the hit merge's next tile,
+gave them again with the survivor drawn as mutant 109.
 Two weaknesses remain. Only the pacing of ``deferred_e4`` makes its reads
 land in G4, and nothing at the ports shows that they did. The spill
 hold-off of the ray array is dead logic at six lanes.
@@ -914,7 +915,10 @@ hold, are the largest share of the remaining growth, so hold repair may use
 the kit's HB delay cells, which give more delay for their area than
 buffers. The global route of run 30 measured 15,695 um2 of cells and taps,
 and sign-off measured 15,452 um2 (61.67%) on the routed layout of run 39,
-where neighbouring constant macro inputs share tie cells.
+where neighbouring constant macro inputs share tie cells. The hit merge's
+next tile added about 130 um2 at synthesis, and the floorplan check
+measured 15,655 um2 of cells and taps (61.8% with the macros) on the routed
+layout of run 43.
 
 Floorplan
 ---------

@@ -511,3 +511,23 @@ own beside this table.
      - 2
      - 0
      - 80,895
+   * - 42
+     - settings reload acknowledged after ``rst_n``, 6
+     - 309.42 x 154.71
+     - GDS, views, rtl check
+     - +10.5 (flow)
+     - 0
+     - 10.4 (fast, flow)
+     - 1
+     - 0
+     -
+   * - 43
+     - 42 with the hit merge's next tile, 6
+     - 309.42 x 154.71
+     - sign-off
+     - +8.1
+     - 0
+     - 10.4 (fast)
+     - 4
+     - 0
+     - 81,612
