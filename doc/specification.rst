@@ -874,9 +874,9 @@ registers, because the views' model hold at FF missed by 7.1 ps in run 30,
 and commit e900e5d clocks the keep and last registers from the data
 registers' gate, because run 37's model hold missed by 0.24 ps on a keep
 register on the free clock. Both are described below. Two were for faults
-found by directed cases: commit ed45e74 acknowledges without taking a send
+found by directed cases: commit 8107849 acknowledges without taking a send
 request that the clk side has not seen low since ``rst_n`` (see `Resets`_),
-and commit edf04b0 lets the hit merge write the next tile in banks that the
+and commit dd1de61 lets the hit merge write the next tile in banks that the
 head leaves idle (see `Hit merge and bitmap`_).
 
 The ready of the point port leaves the narrowest window of the block. Its

@@ -15,7 +15,7 @@ Faults and mends
 ``rst_n`` while a send was pending took the old send. The clk side took any
 request that it saw high after its 63-cycle wait, so the request that the
 APB side still held for a send left pending at the reset was taken instead
-of the reload, with the hold loaded before the reset. Commit ed45e74 notes
+of the reload, with the hold loaded before the reset. Commit 8107849 notes
 whether the clk side has seen the request low since its reset, counting
 only real synchronizer samples, and acknowledges without taking a request
 not seen low. The APB side then starts the reload from its registers. The
@@ -27,7 +27,7 @@ and pass now, one take about 160 cycles after reset carrying the registers.
 The hit merge held the ray array on dense blocks. All eight banks worked on
 the oldest tile, so a tile whose hits in one bank fell into two words held
 every bank for a second cycle, and a stall lasted until the lanes had
-drained, however small the shortfall. Commit edf04b0 keeps the next tile
+drained, however small the shortfall. Commit dd1de61 keeps the next tile
 beside the head, lets a bank with nothing pending in the head write the
 next tile's lanes, and stalls the array only while the queued tiles and
 those that the lanes may still deliver fill the queue. The rate testbench
@@ -61,8 +61,9 @@ while ``apb_presetn`` is asserted.
 Run 42
 ======
 
-Run 42 laid out commit ae33711, with the reload mend and the previous hit
-merge, in a worktree with the pinned eight threads. The global route left
+Run 42 laid out the RTL, constraints and flow of commit 061a0c0, with the
+reload mend and the previous hit merge, in a worktree with the pinned eight
+threads. The global route left
 one edge over the adjusted capacity in each of its four routes. The ECO
 read +10.5 ps of setup at SS and +10.4 ps of hold at FF, but the model
 scenes ended at -3.0 ps and the views' fast model sessions at -2.9 ps
@@ -79,8 +80,8 @@ the reset simulation and the gather bound passed.
 Run 43
 ======
 
-Run 43 laid out commit 49ff4d0, with both mends, in a fresh worktree with
-eight threads. Its sign-off used the ``signoff/pending``, ``flow/views.mk``
+Run 43 laid out the RTL, constraints and flow of commit dd1de61, with both
+mends, in a fresh worktree with eight threads. Its sign-off used the ``signoff/pending``, ``flow/views.mk``
 and ``[[retimed]]`` entry of the landing commit, which the layout stages do
 not read.
 
