@@ -720,6 +720,17 @@ random            the divider boundary (``divide_e16``), gathers whose bank
                   (``angle_e8``)
 ================  ===========================================================
 
+The project's own testbenches cover what the locked testbench does not
+take, and ``make ci`` runs them. The control unit testbench (``make
+unit-tests``) drives both handshakes against the APB registers, including
+``rst_n`` over a pending send in eight trials of 4 to 23 cycles, and the
+hit merge unit testbench checks its queue, bank writes and full reports
+against a reference bitmap at 6 and 16 lanes. The rate testbench (``make
+rate-sim`` and ``make rate-sim-e16``) offers 16 copies of a dense record at
+6 and 16 lanes and fails when the ``m_axis_tlast`` spacing over the last
+ten blocks exceeds ``3 * E * E * n / LANES`` cycles, and ``make
+throughput-probe`` checks the figures of the Point scan table.
+
 The sign-off command's mutant check draws 30 mutants over the whole RTL and
 20 in its control logic. Four survived every run of release 1.0, and each
 was answered as follows:
