@@ -162,6 +162,13 @@ Its figures equal the first run's, and ``runs/signoff.csv`` holds them.
 It is not a release run: it was not built from a fresh clone, and
 ``signoff/pending`` lists three targets.
 
+A fresh clone of commit 4fe3304, whose tree differs from the landing
+commit in documents only, ran ``.ci/run`` with an empty ``HOME`` in 24
+minutes and passed. It built the same layout (the global route's 12, 12, 4
+and 4 edges and the ECO's figures above), read the models' hold as +6.0 ps
+and +5.5 ps, reported ``ray_rate_e16`` as open and passed the boundary
+check on 3,750 arcs.
+
 Not run on this layout
 ======================
 
