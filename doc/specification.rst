@@ -267,11 +267,12 @@ setup writes one word a cycle and stalls as a whole:
 * at a block's first word, until the buffer's write bank has room for 12
   words.
 
-The triangle buffer swaps in a cycle in which its reader has read the last
-word of the read bank, the write bank holds at least one whole block, and no
-block is half written. In an idle pipeline that is the cycle after a block's
-last word, so the next block loses a cycle when its first word comes in that
-cycle.
+The triangle buffer swaps, at the earliest in the cycle after its reader has
+read the last word of the read bank, in a cycle in which the write bank holds
+at least one whole block and no block is half written. The flag that ends the
+read is a register, so the swap never falls in the cycle of the last read.
+In an idle pipeline the swap falls in the cycle after a block's last word, so
+the next block loses a cycle when its first word comes in that cycle.
 
 The reader is the ray array's word queue, which reads ahead of the rays. It
 holds two words, counting a word whose read is in flight, and reads the next
@@ -284,7 +285,12 @@ full. The tiles take a set off that queue in the cycle in which they issue
 its last tile. After a swap at cycle ``s`` into an idle ray array, the reader
 therefore reads the first four words of a bank of triangles at ``s + 1``,
 ``s + 2``, ``s + 5`` and ``s + 8``, and each later word in the cycle after
-the last tile of the word four places before it. The buffer can thus swap
+the last tile of the word four places before it or three cycles after the
+read before it, whichever is later, since a word leaves the queue with its
+third set. The second bound governs where a triangle's tiles take fewer than
+three cycles, as at 16 lanes and edge 4, where each axis set is one tile and
+the reads after a swap at ``s`` fall at ``s + 1``, ``s + 2``, ``s + 5``,
+``s + 8``, ``s + 11`` and every third cycle after. The buffer can thus swap
 again long before the bank's rays end. For example, at edge 16, blocks with
 4, 12 and 12 new vertices whose records are accepted at cycles 0, 5 and 17
 write their words at 26 to 29, 31 to 42 and 44 to 55. The buffer swaps at
